@@ -26,7 +26,7 @@ package qdrc_pkg;
   localparam int FATAL_REPLAYS = 4;
 
   // scan chains
-  localparam int CHANNEL_SCAN_CHAINS = 20;
+  localparam int CHANNEL_SCAN_CHAINS = 24;
   localparam int TOP_OWN_SCAN_CHAINS = 24;
   localparam int TOP_SCAN_CHAINS     = 8 * CHANNEL_SCAN_CHAINS + TOP_OWN_SCAN_CHAINS;
 
