@@ -1,0 +1,31 @@
+// Simulation model of the 64 x 64 register file macro
+
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  output logic [63:0] rdata_out,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [64];
+
+  // Write the bits whose mask is set
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read on an enabled edge and hold until the next read
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
