@@ -1,0 +1,97 @@
+# Synthesis with gatesyn
+
+# Read the words: -top -netlist -stages -reports -sdc -threads, then the sources
+array set option {-threads 8}
+set sources {}
+while {[llength $argv]} {
+  set argv [lassign $argv word]
+  if {[string match -* $word]} {
+    set argv [lassign $argv option($word)]
+  } else {
+    lappend sources $word
+  }
+}
+foreach name {-top -netlist -stages -reports -sdc} {
+  if {![info exists option($name)]} {
+    error "synth.tcl: $name is missing"
+  }
+}
+set top $option(-top)
+set reports $option(-reports)
+file mkdir $reports
+set_thread_count $option(-threads)
+
+# Read the slow corner, RVT first
+# The first library sets the units (ps, fF). The macro's view is in ns and comes last.
+set kit $::env(FLOW_HOME)/platforms/asap7
+foreach vt {RVT LVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    read_liberty [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+read_liberty $kit/lib/NLDM/fakeregfile_64x64.lib
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# Bar cells
+# Every flop must have a scan twin (DFFHQN to SDFH, DFFLQN to SDFL), so the Q-output
+# and asynchronous flops go. Scan flops come in later, by layout script. The
+# fractional sizes go, as in the kit's flow, to ease routing.
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* *x1p*_ASAP7_* *xp*_ASAP7_*}
+
+# Keep registers as written
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read the design
+read_rtl -top $top {*}$sources
+link_design
+read_sdc -read_dir /opt/signoff $option(-sdc)
+
+# Keep the clock gates
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $gates]} {
+  set_dont_touch $gates
+}
+
+# Build
+synthesize -stages $option(-stages)
+write_netlist $option(-netlist)
+
+# Report
+report_results > $reports/results.txt
+report_cell_usage > $reports/cell_usage.txt
+report_design_area > $reports/area.txt
+report_checks -path_count 20 > $reports/paths.txt
+
+# Count cells by threshold
+# The specification allows at most 28% SLVT cells.
+array set count {R 0 L 0 SL 0 other 0}
+set area 0.0
+set flops 0
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  set area [expr {$area + [get_property $cell area]}]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+    incr count($vt)
+  } else {
+    incr count(other)
+  }
+  if {[string match DFF* $master]} {
+    incr flops
+  }
+}
+set total [expr {$count(R) + $count(L) + $count(SL) + $count(other)}]
+set slvt [expr {100.0 * $count(SL) / max($total, 1)}]
+set summary [open $reports/summary.txt w]
+puts $summary [format "cells %d\narea_um2 %.1f\nflops %d\nrvt %d\nlvt %d\nslvt %d\nother %d\nslvt_pct %.1f" \
+  $total $area $flops $count(R) $count(L) $count(SL) $count(other) $slvt]
+close $summary
+puts [format "synthesis: %d cells, %.1f um2, %d flops, SLVT %.1f%%" $total $area $flops $slvt]
+if {$slvt > 28.0} {
+  puts "synthesis: SLVT share over the specification's 28%"
+  exit 1
+}
