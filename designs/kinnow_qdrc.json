@@ -141,16 +141,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reads",
+      "+test=reads +drift",
       "+test=writes",
       "+test=order",
       "+test=streams",
-      "+test=parity",
+      "+test=parity +latency=14 +drift",
+      "+test=parity +latency=10 +seed=2",
       "+test=fatal",
       "+test=ecc",
-      "+test=core_reset",
+      "+test=core_reset +drift",
       "+test=registers",
-      "+test=backpressure"
+      "+test=backpressure +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

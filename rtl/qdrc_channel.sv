@@ -540,6 +540,6 @@ module qdrc_channel
   assign unused_inputs = ^{test_mode, scan_in, a_idle, b_idle};
 
   // send the clear only into an empty slot
-  assert property (@(posedge ck_core) disable iff (rst) clear_send |-> !iss_a_valid && !iss_b_valid);
+  assert property (@(posedge ck_core) disable iff (rst !== 1'b0) clear_send |-> !iss_a_valid && !iss_b_valid);
 
 endmodule

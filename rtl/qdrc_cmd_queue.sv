@@ -388,7 +388,7 @@ module qdrc_cmd_queue
   assign idle          = ~(|valid) & ~rd_head_valid & ~wr_head_valid;
 
   // check that a pick takes one ready entry
-  pick_one_ready: assert property (@(posedge clk) disable iff (rst)
+  pick_one_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ((pick & ~ready) == '0) && $onehot0(pick));
 
 endmodule

@@ -313,7 +313,7 @@ module qdrc_replay
   assign reissue_b_ap    = reissue_b.ap;
 
   // reissue only while picks are stopped, and never shift a turning window
-  assert property (@(posedge clk) disable iff (rst) reissue |-> stop);
-  assert property (@(posedge clk) disable iff (rst) !(window_shift && rotate));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) reissue |-> stop);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(window_shift && rotate));
 
 endmodule

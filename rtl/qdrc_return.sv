@@ -162,8 +162,8 @@ module qdrc_return
     end
 
     // check the hold store against the window
-    assert property (@(posedge clk) disable iff (rst) pop && !fatal |-> write_count != read_count);
-    assert property (@(posedge clk) disable iff (rst) push && !pop |->
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) pop && !fatal |-> write_count != read_count);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) push && !pop |->
                      (write_count ^ read_count) != {1'b1, {INDEX_BITS{1'b0}}});
   end
 

@@ -334,7 +334,7 @@ module qdrc_scheduler
   end
 
   // check the bank rule on every pick
-  banks_apart: assert property (@(posedge clk) disable iff (rst)
+  banks_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(pick_valid[0] && pick_valid[1] && pick_addr[0][2:0] == pick_addr[1][2:0]));
 
 endmodule

@@ -152,11 +152,11 @@ module qdrc_type_fifo
   assign probe_hit = |hit;
 
   // check the credit scheme and the move
-  push_into_full: assert property (@(posedge clk) disable iff (rst)
+  push_into_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(push && valid[write_index]));
-  pop_unmovable: assert property (@(posedge clk) disable iff (rst)
+  pop_unmovable: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(pop && !head_movable));
-  select_matches_index: assert property (@(posedge clk) disable iff (rst)
+  select_matches_index: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     read_select == (FIFO_DEPTH'(1) << read_index));
 
 endmodule

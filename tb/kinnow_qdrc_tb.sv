@@ -1,0 +1,1467 @@
+// Kinnow-QDRC top-level testbench
+
+module kinnow_qdrc_tb;
+  import qdrc_pkg::*;
+  import kinnow_qdrc_tb_pkg::*;
+
+  // clocks, resets and test pins
+  logic ck_core;
+  logic aclk;
+  logic core_rst_n;
+  logic aresetn;
+  logic scan_en;
+  logic test_mode;
+  logic [TOP_SCAN_CHAINS-1:0] scan_in;
+  logic [TOP_SCAN_CHAINS-1:0] scan_out;
+
+  // client ports
+  logic        req_valid  [CLIENTS];
+  logic        req_ready  [CLIENTS];
+  logic        req_write  [CLIENTS];
+  logic [20:0] req_addr   [CLIENTS];
+  logic [63:0] req_wdata  [CLIENTS];
+  logic [5:0]  req_tag    [CLIENTS];
+  logic        rsp_valid  [CLIENTS];
+  logic        rsp_ready  [CLIENTS];
+  logic [63:0] rsp_rdata  [CLIENTS];
+  logic [5:0]  rsp_tag    [CLIENTS];
+  logic [1:0]  rsp_status [CLIENTS];
+
+  // device ports, indexed 2 * channel + port
+  logic        phy_ld    [CLIENTS];
+  logic        phy_write [CLIENTS];
+  logic [20:0] phy_addr  [CLIENTS];
+  logic        phy_ainv  [CLIENTS];
+  logic        phy_ap    [CLIENTS];
+  logic [71:0] phy_wdata [CLIENTS];
+  logic [3:0]  phy_wdinv [CLIENTS];
+  logic        phy_rclk  [CLIENTS];
+  logic        phy_qvld  [CLIENTS];
+  logic [71:0] phy_rdata [CLIENTS];
+  logic [3:0]  phy_rdinv [CLIENTS];
+  logic        phy_cfg   [CHANNELS];
+  logic        phy_pe_n  [CHANNELS];
+
+  // AXI4-Lite
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic [2:0]  s_axi_awprot;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic [2:0]  s_axi_arprot;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+
+  kinnow_qdrc dut (
+    .ck_core        (ck_core),
+    .core_rst_n     (core_rst_n),
+    .aclk           (aclk),
+    .aresetn        (aresetn),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .cl0_req_valid  (req_valid[0]),
+    .cl0_req_ready  (req_ready[0]),
+    .cl0_req_write  (req_write[0]),
+    .cl0_req_addr   (req_addr[0]),
+    .cl0_req_wdata  (req_wdata[0]),
+    .cl0_req_tag    (req_tag[0]),
+    .cl0_rsp_valid  (rsp_valid[0]),
+    .cl0_rsp_ready  (rsp_ready[0]),
+    .cl0_rsp_rdata  (rsp_rdata[0]),
+    .cl0_rsp_tag    (rsp_tag[0]),
+    .cl0_rsp_status (rsp_status[0]),
+    .cl1_req_valid  (req_valid[1]),
+    .cl1_req_ready  (req_ready[1]),
+    .cl1_req_write  (req_write[1]),
+    .cl1_req_addr   (req_addr[1]),
+    .cl1_req_wdata  (req_wdata[1]),
+    .cl1_req_tag    (req_tag[1]),
+    .cl1_rsp_valid  (rsp_valid[1]),
+    .cl1_rsp_ready  (rsp_ready[1]),
+    .cl1_rsp_rdata  (rsp_rdata[1]),
+    .cl1_rsp_tag    (rsp_tag[1]),
+    .cl1_rsp_status (rsp_status[1]),
+    .cl2_req_valid  (req_valid[2]),
+    .cl2_req_ready  (req_ready[2]),
+    .cl2_req_write  (req_write[2]),
+    .cl2_req_addr   (req_addr[2]),
+    .cl2_req_wdata  (req_wdata[2]),
+    .cl2_req_tag    (req_tag[2]),
+    .cl2_rsp_valid  (rsp_valid[2]),
+    .cl2_rsp_ready  (rsp_ready[2]),
+    .cl2_rsp_rdata  (rsp_rdata[2]),
+    .cl2_rsp_tag    (rsp_tag[2]),
+    .cl2_rsp_status (rsp_status[2]),
+    .cl3_req_valid  (req_valid[3]),
+    .cl3_req_ready  (req_ready[3]),
+    .cl3_req_write  (req_write[3]),
+    .cl3_req_addr   (req_addr[3]),
+    .cl3_req_wdata  (req_wdata[3]),
+    .cl3_req_tag    (req_tag[3]),
+    .cl3_rsp_valid  (rsp_valid[3]),
+    .cl3_rsp_ready  (rsp_ready[3]),
+    .cl3_rsp_rdata  (rsp_rdata[3]),
+    .cl3_rsp_tag    (rsp_tag[3]),
+    .cl3_rsp_status (rsp_status[3]),
+    .cl4_req_valid  (req_valid[4]),
+    .cl4_req_ready  (req_ready[4]),
+    .cl4_req_write  (req_write[4]),
+    .cl4_req_addr   (req_addr[4]),
+    .cl4_req_wdata  (req_wdata[4]),
+    .cl4_req_tag    (req_tag[4]),
+    .cl4_rsp_valid  (rsp_valid[4]),
+    .cl4_rsp_ready  (rsp_ready[4]),
+    .cl4_rsp_rdata  (rsp_rdata[4]),
+    .cl4_rsp_tag    (rsp_tag[4]),
+    .cl4_rsp_status (rsp_status[4]),
+    .cl5_req_valid  (req_valid[5]),
+    .cl5_req_ready  (req_ready[5]),
+    .cl5_req_write  (req_write[5]),
+    .cl5_req_addr   (req_addr[5]),
+    .cl5_req_wdata  (req_wdata[5]),
+    .cl5_req_tag    (req_tag[5]),
+    .cl5_rsp_valid  (rsp_valid[5]),
+    .cl5_rsp_ready  (rsp_ready[5]),
+    .cl5_rsp_rdata  (rsp_rdata[5]),
+    .cl5_rsp_tag    (rsp_tag[5]),
+    .cl5_rsp_status (rsp_status[5]),
+    .cl6_req_valid  (req_valid[6]),
+    .cl6_req_ready  (req_ready[6]),
+    .cl6_req_write  (req_write[6]),
+    .cl6_req_addr   (req_addr[6]),
+    .cl6_req_wdata  (req_wdata[6]),
+    .cl6_req_tag    (req_tag[6]),
+    .cl6_rsp_valid  (rsp_valid[6]),
+    .cl6_rsp_ready  (rsp_ready[6]),
+    .cl6_rsp_rdata  (rsp_rdata[6]),
+    .cl6_rsp_tag    (rsp_tag[6]),
+    .cl6_rsp_status (rsp_status[6]),
+    .cl7_req_valid  (req_valid[7]),
+    .cl7_req_ready  (req_ready[7]),
+    .cl7_req_write  (req_write[7]),
+    .cl7_req_addr   (req_addr[7]),
+    .cl7_req_wdata  (req_wdata[7]),
+    .cl7_req_tag    (req_tag[7]),
+    .cl7_rsp_valid  (rsp_valid[7]),
+    .cl7_rsp_ready  (rsp_ready[7]),
+    .cl7_rsp_rdata  (rsp_rdata[7]),
+    .cl7_rsp_tag    (rsp_tag[7]),
+    .cl7_rsp_status (rsp_status[7]),
+    .cl8_req_valid  (req_valid[8]),
+    .cl8_req_ready  (req_ready[8]),
+    .cl8_req_write  (req_write[8]),
+    .cl8_req_addr   (req_addr[8]),
+    .cl8_req_wdata  (req_wdata[8]),
+    .cl8_req_tag    (req_tag[8]),
+    .cl8_rsp_valid  (rsp_valid[8]),
+    .cl8_rsp_ready  (rsp_ready[8]),
+    .cl8_rsp_rdata  (rsp_rdata[8]),
+    .cl8_rsp_tag    (rsp_tag[8]),
+    .cl8_rsp_status (rsp_status[8]),
+    .cl9_req_valid  (req_valid[9]),
+    .cl9_req_ready  (req_ready[9]),
+    .cl9_req_write  (req_write[9]),
+    .cl9_req_addr   (req_addr[9]),
+    .cl9_req_wdata  (req_wdata[9]),
+    .cl9_req_tag    (req_tag[9]),
+    .cl9_rsp_valid  (rsp_valid[9]),
+    .cl9_rsp_ready  (rsp_ready[9]),
+    .cl9_rsp_rdata  (rsp_rdata[9]),
+    .cl9_rsp_tag    (rsp_tag[9]),
+    .cl9_rsp_status (rsp_status[9]),
+    .cl10_req_valid (req_valid[10]),
+    .cl10_req_ready (req_ready[10]),
+    .cl10_req_write (req_write[10]),
+    .cl10_req_addr  (req_addr[10]),
+    .cl10_req_wdata (req_wdata[10]),
+    .cl10_req_tag   (req_tag[10]),
+    .cl10_rsp_valid (rsp_valid[10]),
+    .cl10_rsp_ready (rsp_ready[10]),
+    .cl10_rsp_rdata (rsp_rdata[10]),
+    .cl10_rsp_tag   (rsp_tag[10]),
+    .cl10_rsp_status(rsp_status[10]),
+    .cl11_req_valid (req_valid[11]),
+    .cl11_req_ready (req_ready[11]),
+    .cl11_req_write (req_write[11]),
+    .cl11_req_addr  (req_addr[11]),
+    .cl11_req_wdata (req_wdata[11]),
+    .cl11_req_tag   (req_tag[11]),
+    .cl11_rsp_valid (rsp_valid[11]),
+    .cl11_rsp_ready (rsp_ready[11]),
+    .cl11_rsp_rdata (rsp_rdata[11]),
+    .cl11_rsp_tag   (rsp_tag[11]),
+    .cl11_rsp_status(rsp_status[11]),
+    .cl12_req_valid (req_valid[12]),
+    .cl12_req_ready (req_ready[12]),
+    .cl12_req_write (req_write[12]),
+    .cl12_req_addr  (req_addr[12]),
+    .cl12_req_wdata (req_wdata[12]),
+    .cl12_req_tag   (req_tag[12]),
+    .cl12_rsp_valid (rsp_valid[12]),
+    .cl12_rsp_ready (rsp_ready[12]),
+    .cl12_rsp_rdata (rsp_rdata[12]),
+    .cl12_rsp_tag   (rsp_tag[12]),
+    .cl12_rsp_status(rsp_status[12]),
+    .cl13_req_valid (req_valid[13]),
+    .cl13_req_ready (req_ready[13]),
+    .cl13_req_write (req_write[13]),
+    .cl13_req_addr  (req_addr[13]),
+    .cl13_req_wdata (req_wdata[13]),
+    .cl13_req_tag   (req_tag[13]),
+    .cl13_rsp_valid (rsp_valid[13]),
+    .cl13_rsp_ready (rsp_ready[13]),
+    .cl13_rsp_rdata (rsp_rdata[13]),
+    .cl13_rsp_tag   (rsp_tag[13]),
+    .cl13_rsp_status(rsp_status[13]),
+    .cl14_req_valid (req_valid[14]),
+    .cl14_req_ready (req_ready[14]),
+    .cl14_req_write (req_write[14]),
+    .cl14_req_addr  (req_addr[14]),
+    .cl14_req_wdata (req_wdata[14]),
+    .cl14_req_tag   (req_tag[14]),
+    .cl14_rsp_valid (rsp_valid[14]),
+    .cl14_rsp_ready (rsp_ready[14]),
+    .cl14_rsp_rdata (rsp_rdata[14]),
+    .cl14_rsp_tag   (rsp_tag[14]),
+    .cl14_rsp_status(rsp_status[14]),
+    .cl15_req_valid (req_valid[15]),
+    .cl15_req_ready (req_ready[15]),
+    .cl15_req_write (req_write[15]),
+    .cl15_req_addr  (req_addr[15]),
+    .cl15_req_wdata (req_wdata[15]),
+    .cl15_req_tag   (req_tag[15]),
+    .cl15_rsp_valid (rsp_valid[15]),
+    .cl15_rsp_ready (rsp_ready[15]),
+    .cl15_rsp_rdata (rsp_rdata[15]),
+    .cl15_rsp_tag   (rsp_tag[15]),
+    .cl15_rsp_status(rsp_status[15]),
+    .phy0_a_ld      (phy_ld[0]),
+    .phy0_a_write   (phy_write[0]),
+    .phy0_a_addr    (phy_addr[0]),
+    .phy0_a_ainv    (phy_ainv[0]),
+    .phy0_a_ap      (phy_ap[0]),
+    .phy0_a_wdata   (phy_wdata[0]),
+    .phy0_a_wdinv   (phy_wdinv[0]),
+    .phy0_a_rclk    (phy_rclk[0]),
+    .phy0_a_qvld    (phy_qvld[0]),
+    .phy0_a_rdata   (phy_rdata[0]),
+    .phy0_a_rdinv   (phy_rdinv[0]),
+    .phy0_b_ld      (phy_ld[1]),
+    .phy0_b_write   (phy_write[1]),
+    .phy0_b_addr    (phy_addr[1]),
+    .phy0_b_ainv    (phy_ainv[1]),
+    .phy0_b_ap      (phy_ap[1]),
+    .phy0_b_wdata   (phy_wdata[1]),
+    .phy0_b_wdinv   (phy_wdinv[1]),
+    .phy0_b_rclk    (phy_rclk[1]),
+    .phy0_b_qvld    (phy_qvld[1]),
+    .phy0_b_rdata   (phy_rdata[1]),
+    .phy0_b_rdinv   (phy_rdinv[1]),
+    .phy0_cfg       (phy_cfg[0]),
+    .phy0_pe_n      (phy_pe_n[0]),
+    .phy1_a_ld      (phy_ld[2]),
+    .phy1_a_write   (phy_write[2]),
+    .phy1_a_addr    (phy_addr[2]),
+    .phy1_a_ainv    (phy_ainv[2]),
+    .phy1_a_ap      (phy_ap[2]),
+    .phy1_a_wdata   (phy_wdata[2]),
+    .phy1_a_wdinv   (phy_wdinv[2]),
+    .phy1_a_rclk    (phy_rclk[2]),
+    .phy1_a_qvld    (phy_qvld[2]),
+    .phy1_a_rdata   (phy_rdata[2]),
+    .phy1_a_rdinv   (phy_rdinv[2]),
+    .phy1_b_ld      (phy_ld[3]),
+    .phy1_b_write   (phy_write[3]),
+    .phy1_b_addr    (phy_addr[3]),
+    .phy1_b_ainv    (phy_ainv[3]),
+    .phy1_b_ap      (phy_ap[3]),
+    .phy1_b_wdata   (phy_wdata[3]),
+    .phy1_b_wdinv   (phy_wdinv[3]),
+    .phy1_b_rclk    (phy_rclk[3]),
+    .phy1_b_qvld    (phy_qvld[3]),
+    .phy1_b_rdata   (phy_rdata[3]),
+    .phy1_b_rdinv   (phy_rdinv[3]),
+    .phy1_cfg       (phy_cfg[1]),
+    .phy1_pe_n      (phy_pe_n[1]),
+    .phy2_a_ld      (phy_ld[4]),
+    .phy2_a_write   (phy_write[4]),
+    .phy2_a_addr    (phy_addr[4]),
+    .phy2_a_ainv    (phy_ainv[4]),
+    .phy2_a_ap      (phy_ap[4]),
+    .phy2_a_wdata   (phy_wdata[4]),
+    .phy2_a_wdinv   (phy_wdinv[4]),
+    .phy2_a_rclk    (phy_rclk[4]),
+    .phy2_a_qvld    (phy_qvld[4]),
+    .phy2_a_rdata   (phy_rdata[4]),
+    .phy2_a_rdinv   (phy_rdinv[4]),
+    .phy2_b_ld      (phy_ld[5]),
+    .phy2_b_write   (phy_write[5]),
+    .phy2_b_addr    (phy_addr[5]),
+    .phy2_b_ainv    (phy_ainv[5]),
+    .phy2_b_ap      (phy_ap[5]),
+    .phy2_b_wdata   (phy_wdata[5]),
+    .phy2_b_wdinv   (phy_wdinv[5]),
+    .phy2_b_rclk    (phy_rclk[5]),
+    .phy2_b_qvld    (phy_qvld[5]),
+    .phy2_b_rdata   (phy_rdata[5]),
+    .phy2_b_rdinv   (phy_rdinv[5]),
+    .phy2_cfg       (phy_cfg[2]),
+    .phy2_pe_n      (phy_pe_n[2]),
+    .phy3_a_ld      (phy_ld[6]),
+    .phy3_a_write   (phy_write[6]),
+    .phy3_a_addr    (phy_addr[6]),
+    .phy3_a_ainv    (phy_ainv[6]),
+    .phy3_a_ap      (phy_ap[6]),
+    .phy3_a_wdata   (phy_wdata[6]),
+    .phy3_a_wdinv   (phy_wdinv[6]),
+    .phy3_a_rclk    (phy_rclk[6]),
+    .phy3_a_qvld    (phy_qvld[6]),
+    .phy3_a_rdata   (phy_rdata[6]),
+    .phy3_a_rdinv   (phy_rdinv[6]),
+    .phy3_b_ld      (phy_ld[7]),
+    .phy3_b_write   (phy_write[7]),
+    .phy3_b_addr    (phy_addr[7]),
+    .phy3_b_ainv    (phy_ainv[7]),
+    .phy3_b_ap      (phy_ap[7]),
+    .phy3_b_wdata   (phy_wdata[7]),
+    .phy3_b_wdinv   (phy_wdinv[7]),
+    .phy3_b_rclk    (phy_rclk[7]),
+    .phy3_b_qvld    (phy_qvld[7]),
+    .phy3_b_rdata   (phy_rdata[7]),
+    .phy3_b_rdinv   (phy_rdinv[7]),
+    .phy3_cfg       (phy_cfg[3]),
+    .phy3_pe_n      (phy_pe_n[3]),
+    .phy4_a_ld      (phy_ld[8]),
+    .phy4_a_write   (phy_write[8]),
+    .phy4_a_addr    (phy_addr[8]),
+    .phy4_a_ainv    (phy_ainv[8]),
+    .phy4_a_ap      (phy_ap[8]),
+    .phy4_a_wdata   (phy_wdata[8]),
+    .phy4_a_wdinv   (phy_wdinv[8]),
+    .phy4_a_rclk    (phy_rclk[8]),
+    .phy4_a_qvld    (phy_qvld[8]),
+    .phy4_a_rdata   (phy_rdata[8]),
+    .phy4_a_rdinv   (phy_rdinv[8]),
+    .phy4_b_ld      (phy_ld[9]),
+    .phy4_b_write   (phy_write[9]),
+    .phy4_b_addr    (phy_addr[9]),
+    .phy4_b_ainv    (phy_ainv[9]),
+    .phy4_b_ap      (phy_ap[9]),
+    .phy4_b_wdata   (phy_wdata[9]),
+    .phy4_b_wdinv   (phy_wdinv[9]),
+    .phy4_b_rclk    (phy_rclk[9]),
+    .phy4_b_qvld    (phy_qvld[9]),
+    .phy4_b_rdata   (phy_rdata[9]),
+    .phy4_b_rdinv   (phy_rdinv[9]),
+    .phy4_cfg       (phy_cfg[4]),
+    .phy4_pe_n      (phy_pe_n[4]),
+    .phy5_a_ld      (phy_ld[10]),
+    .phy5_a_write   (phy_write[10]),
+    .phy5_a_addr    (phy_addr[10]),
+    .phy5_a_ainv    (phy_ainv[10]),
+    .phy5_a_ap      (phy_ap[10]),
+    .phy5_a_wdata   (phy_wdata[10]),
+    .phy5_a_wdinv   (phy_wdinv[10]),
+    .phy5_a_rclk    (phy_rclk[10]),
+    .phy5_a_qvld    (phy_qvld[10]),
+    .phy5_a_rdata   (phy_rdata[10]),
+    .phy5_a_rdinv   (phy_rdinv[10]),
+    .phy5_b_ld      (phy_ld[11]),
+    .phy5_b_write   (phy_write[11]),
+    .phy5_b_addr    (phy_addr[11]),
+    .phy5_b_ainv    (phy_ainv[11]),
+    .phy5_b_ap      (phy_ap[11]),
+    .phy5_b_wdata   (phy_wdata[11]),
+    .phy5_b_wdinv   (phy_wdinv[11]),
+    .phy5_b_rclk    (phy_rclk[11]),
+    .phy5_b_qvld    (phy_qvld[11]),
+    .phy5_b_rdata   (phy_rdata[11]),
+    .phy5_b_rdinv   (phy_rdinv[11]),
+    .phy5_cfg       (phy_cfg[5]),
+    .phy5_pe_n      (phy_pe_n[5]),
+    .phy6_a_ld      (phy_ld[12]),
+    .phy6_a_write   (phy_write[12]),
+    .phy6_a_addr    (phy_addr[12]),
+    .phy6_a_ainv    (phy_ainv[12]),
+    .phy6_a_ap      (phy_ap[12]),
+    .phy6_a_wdata   (phy_wdata[12]),
+    .phy6_a_wdinv   (phy_wdinv[12]),
+    .phy6_a_rclk    (phy_rclk[12]),
+    .phy6_a_qvld    (phy_qvld[12]),
+    .phy6_a_rdata   (phy_rdata[12]),
+    .phy6_a_rdinv   (phy_rdinv[12]),
+    .phy6_b_ld      (phy_ld[13]),
+    .phy6_b_write   (phy_write[13]),
+    .phy6_b_addr    (phy_addr[13]),
+    .phy6_b_ainv    (phy_ainv[13]),
+    .phy6_b_ap      (phy_ap[13]),
+    .phy6_b_wdata   (phy_wdata[13]),
+    .phy6_b_wdinv   (phy_wdinv[13]),
+    .phy6_b_rclk    (phy_rclk[13]),
+    .phy6_b_qvld    (phy_qvld[13]),
+    .phy6_b_rdata   (phy_rdata[13]),
+    .phy6_b_rdinv   (phy_rdinv[13]),
+    .phy6_cfg       (phy_cfg[6]),
+    .phy6_pe_n      (phy_pe_n[6]),
+    .phy7_a_ld      (phy_ld[14]),
+    .phy7_a_write   (phy_write[14]),
+    .phy7_a_addr    (phy_addr[14]),
+    .phy7_a_ainv    (phy_ainv[14]),
+    .phy7_a_ap      (phy_ap[14]),
+    .phy7_a_wdata   (phy_wdata[14]),
+    .phy7_a_wdinv   (phy_wdinv[14]),
+    .phy7_a_rclk    (phy_rclk[14]),
+    .phy7_a_qvld    (phy_qvld[14]),
+    .phy7_a_rdata   (phy_rdata[14]),
+    .phy7_a_rdinv   (phy_rdinv[14]),
+    .phy7_b_ld      (phy_ld[15]),
+    .phy7_b_write   (phy_write[15]),
+    .phy7_b_addr    (phy_addr[15]),
+    .phy7_b_ainv    (phy_ainv[15]),
+    .phy7_b_ap      (phy_ap[15]),
+    .phy7_b_wdata   (phy_wdata[15]),
+    .phy7_b_wdinv   (phy_wdinv[15]),
+    .phy7_b_rclk    (phy_rclk[15]),
+    .phy7_b_qvld    (phy_qvld[15]),
+    .phy7_b_rdata   (phy_rdata[15]),
+    .phy7_b_rdinv   (phy_rdinv[15]),
+    .phy7_cfg       (phy_cfg[7]),
+    .phy7_pe_n      (phy_pe_n[7]),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_awprot   (s_axi_awprot),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_arprot   (s_axi_arprot),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp)
+  );
+
+  // devices
+  for (genvar c = 0; c < CHANNELS; c++) begin : channel
+    qdr4_device u_device (
+      .ck_core (ck_core),
+      .channel (c),
+      .a_ld    (phy_ld[2 * c]),
+      .a_write (phy_write[2 * c]),
+      .a_addr  (phy_addr[2 * c]),
+      .a_ainv  (phy_ainv[2 * c]),
+      .a_ap    (phy_ap[2 * c]),
+      .a_wdata (phy_wdata[2 * c]),
+      .a_wdinv (phy_wdinv[2 * c]),
+      .a_rclk  (phy_rclk[2 * c]),
+      .a_qvld  (phy_qvld[2 * c]),
+      .a_rdata (phy_rdata[2 * c]),
+      .a_rdinv (phy_rdinv[2 * c]),
+      .b_ld    (phy_ld[2 * c + 1]),
+      .b_write (phy_write[2 * c + 1]),
+      .b_addr  (phy_addr[2 * c + 1]),
+      .b_ainv  (phy_ainv[2 * c + 1]),
+      .b_ap    (phy_ap[2 * c + 1]),
+      .b_wdata (phy_wdata[2 * c + 1]),
+      .b_wdinv (phy_wdinv[2 * c + 1]),
+      .b_rclk  (phy_rclk[2 * c + 1]),
+      .b_qvld  (phy_qvld[2 * c + 1]),
+      .b_rdata (phy_rdata[2 * c + 1]),
+      .b_rdinv (phy_rdinv[2 * c + 1]),
+      .cfg     (phy_cfg[c]),
+      .pe_n    (phy_pe_n[c])
+    );
+  end
+
+  // clients
+  for (genvar p = 0; p < CLIENTS; p++) begin : client
+    kinnow_client_agent u_agent (
+      .ck_core    (ck_core),
+      .index      (p),
+      .req_valid  (req_valid[p]),
+      .req_ready  (req_ready[p]),
+      .req_write  (req_write[p]),
+      .req_addr   (req_addr[p]),
+      .req_wdata  (req_wdata[p]),
+      .req_tag    (req_tag[p]),
+      .rsp_valid  (rsp_valid[p]),
+      .rsp_ready  (rsp_ready[p]),
+      .rsp_rdata  (rsp_rdata[p]),
+      .rsp_tag    (rsp_tag[p]),
+      .rsp_status (rsp_status[p])
+    );
+  end
+
+  kinnow_axi_master u_axi (
+    .aclk          (aclk),
+    .aresetn       (aresetn),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp)
+  );
+
+  // register map
+  localparam logic [11:0] REG_ID        = 12'h000;
+  localparam logic [11:0] REG_FATAL     = 12'h004;
+  localparam logic [11:0] REG_SCRATCH   = 12'h008;
+  localparam logic [11:0] REG_CORRECTED = 12'h100;
+  localparam logic [11:0] REG_UNCORRECTABLE = 12'h104;
+  localparam logic [11:0] REG_PARITY    = 12'h108;
+  localparam logic [11:0] REG_CLEAR_FAIL = 12'h10C;
+  localparam logic [11:0] REG_LAST_ECC  = 12'h110;
+  localparam logic [11:0] REG_STATUS    = 12'h114;
+  localparam logic [11:0] REG_CLEAR     = 12'h118;
+  localparam logic [31:0] ID_VALUE      = 32'h4B51_0001;
+
+  // Allow 8 cycles from core_rst_n falling to every output showing the reset, for the synchronizer, the
+  // partition's own reset register, the output registers and a cycle of margin
+  localparam int RESET_REACH = 8;
+
+  // run settings
+  string       test_name;
+  int          seed;
+  int          forced_latency;
+  bit          drift;
+  longint      watchdog_cycles;
+  real         rclk_phase [2];
+  bit          clocks_configured;
+  logic [20:0] pool_base  [CLIENTS];
+  longint      core_release_cycle;
+  bit          watch_first;
+  longint      first_taken [CLIENTS];
+
+  function automatic logic [11:0] channel_register(int channel, logic [11:0] offset);
+    return offset + 12'(32 * channel);
+  endfunction
+
+  // core clock with aclk at half its rate, rising edges aligned
+  initial begin
+    ck_core = 1'b0;
+    aclk = 1'b0;
+    wait (clocks_configured);
+    forever begin
+      #(period_ns / 2.0);
+      ck_core = 1'b1;
+      aclk = ~aclk;
+      #(period_ns / 2.0);
+      ck_core = 1'b0;
+    end
+  end
+
+  always @(negedge ck_core)
+    cycle = cycle + 1;
+
+  // Drive the read clocks as two pairs of opposite phase, because every distinct phase costs the simulator a
+  // time step. With drift a pair's phase wanders by 1 ps a cycle within a band.
+  logic rclk_group [4];
+
+  for (genvar q = 0; q < CLIENTS; q++) begin : read_clock
+    assign phy_rclk[q] = rclk_group[q % 4];
+  end
+
+  for (genvar pair = 0; pair < 2; pair++) begin : read_clock_pair
+    initial begin
+      real offset;
+      real lowest;
+      real highest;
+      real step;
+      real direction;
+      rclk_group[2 * pair] = 1'b0;
+      rclk_group[2 * pair + 1] = 1'b1;
+      wait (clocks_configured);
+      offset = rclk_phase[pair];
+      lowest = (offset - 0.2 * period_ns > 0.05 * period_ns) ? offset - 0.2 * period_ns : 0.05 * period_ns;
+      highest = (offset + 0.2 * period_ns < 0.45 * period_ns) ? offset + 0.2 * period_ns : 0.45 * period_ns;
+      direction = 1.0;
+      #(period_ns / 2.0 + offset);
+      forever begin
+        rclk_group[2 * pair] = 1'b1;
+        rclk_group[2 * pair + 1] = 1'b0;
+        #(period_ns / 2.0);
+        rclk_group[2 * pair] = 1'b0;
+        rclk_group[2 * pair + 1] = 1'b1;
+        step = 0.0;
+        if (drift) begin
+          if (offset + direction * 0.001 > highest || offset + direction * 0.001 < lowest)
+            direction = -direction;
+          step = direction * 0.001;
+          offset = offset + step;
+        end
+        #(period_ns / 2.0 + step);
+      end
+    end
+  end
+
+  // Hold every client and the PHY quiet while the core is in reset
+  always @(posedge ck_core) begin
+    if (core_in_reset)
+      for (int p = 0; p < CLIENTS; p++)
+        if (req_ready[p] || rsp_valid[p])
+          report_error($sformatf("client %0d: ready %0d response valid %0d while the core is in reset",
+                                 p, req_ready[p], rsp_valid[p]));
+    if (cycle > watchdog_cycles) begin
+      report_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // traffic, drain and read-back tasks
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge ck_core);
+  endtask
+
+  function automatic void set_traffic(int client, int read_pct, int valid_pct, int ready_pct, int pool_bits);
+    traffic[client].enable = 1;
+    traffic[client].read_pct = read_pct;
+    traffic[client].valid_pct = valid_pct;
+    traffic[client].ready_pct = ready_pct;
+    traffic[client].pool_bits = pool_bits;
+    traffic[client].base = pool_base[client];
+    traffic[client].remaining = -1;
+  endfunction
+
+  function automatic void all_traffic(int read_pct, int valid_pct, int ready_pct, int pool_bits);
+    for (int p = 0; p < CLIENTS; p++)
+      set_traffic(p, read_pct, valid_pct, ready_pct, pool_bits);
+  endfunction
+
+  function automatic void stop_traffic();
+    for (int p = 0; p < CLIENTS; p++)
+      traffic[p].enable = 0;
+  endfunction
+
+  function automatic void set_ready(int ready_pct);
+    for (int p = 0; p < CLIENTS; p++)
+      traffic[p].ready_pct = ready_pct;
+  endfunction
+
+  function automatic bit quiet();
+    for (int p = 0; p < CLIENTS; p++) begin
+      if (directed[p].size() != 0 || expected[p].size() != 0 || req_valid[p])
+        return 0;
+      if (outstanding[p].size() != 0 && !fatal_allowed[p / 2])
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // Stop new traffic and wait until every read is answered and every write is at its device
+  task automatic drain(int limit);
+    longint start;
+    stop_traffic();
+    set_ready(100);
+    start = cycle;
+    while (!quiet() && cycle - start < limit)
+      @(posedge ck_core);
+    if (!quiet()) begin
+      for (int p = 0; p < CLIENTS; p++)
+        if (directed[p].size() || expected[p].size() || outstanding[p].size() || req_valid[p])
+          report_error($sformatf("drain: client %0d still has %0d queued, %0d reads and %0d writes open, ready %0d",
+                                 p, directed[p].size(), expected[p].size(), outstanding[p].size(), req_ready[p]));
+    end
+    wait_cycles(2 * WINDOW);
+  endtask
+
+  function automatic void read_pool(int client, int pool_bits);
+    request_t request;
+    for (int a = 0; a < (1 << pool_bits); a++) begin
+      request.write = 0;
+      request.addr = (pool_base[client] & ~21'((1 << pool_bits) - 1)) | 21'(a);
+      request.data = '0;
+      directed[client].push_back(request);
+    end
+  endfunction
+
+  function automatic void push_access(int client, bit write, logic [20:0] addr, logic [63:0] data);
+    request_t request;
+    request.write = write;
+    request.addr = addr;
+    request.data = data;
+    directed[client].push_back(request);
+  endfunction
+
+  // Read back every pool address of every client
+  task automatic sweep(int pool_bits);
+    note($sformatf("reading back every client's %0d pool addresses", 1 << pool_bits));
+    for (int p = 0; p < CLIENTS; p++)
+      read_pool(p, pool_bits);
+    drain(4000);
+  endtask
+
+  // register access through the AXI4-Lite master
+  task automatic register_read(input logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    bit aborted;
+    u_axi.read(addr, 0, data, resp, aborted);
+    if (aborted)
+      report_error($sformatf("AXI: read of %h ended early", addr));
+    else if (resp != 2'b00)
+      report_error($sformatf("AXI: read of %h answered %0d, not OKAY", addr, resp));
+  endtask
+
+  task automatic register_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    bit aborted;
+    u_axi.write(addr, data, 0, resp, aborted);
+    if (aborted)
+      report_error($sformatf("AXI: write of %h ended early", addr));
+    else if (resp != 2'b00)
+      report_error($sformatf("AXI: write of %h answered %0d, not OKAY", addr, resp));
+  endtask
+
+  task automatic register_expect(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask,
+                                 input string name);
+    logic [31:0] data;
+    register_read(addr, data);
+    if ((data & mask) != (value & mask))
+      report_error($sformatf("register %s (%h) reads %h, expected %h under mask %h", name, addr, data, value, mask));
+  endtask
+
+  // Pulse core_rst_n low. The design sees it after its synchronizer and holds it 24 cycles longer.
+  task automatic core_reset_pulse(int low_cycles);
+    @(posedge ck_core);
+    core_rst_n <= 1'b0;
+    core_reset_grace = 1;
+    note($sformatf("core_rst_n low for %0d cycles", low_cycles));
+    fork
+      begin
+        wait_cycles(low_cycles);
+        core_rst_n <= 1'b1;
+        core_release_cycle = cycle;
+      end
+      begin
+        wait_cycles(RESET_REACH);
+        flush_for_core_reset();
+        core_in_reset = 1;
+      end
+    join
+
+    // Settle open addresses once the last cut-off write has reached its device, 5 cycles after its command
+    wait_cycles(7);
+    note($sformatf("%0d open addresses settled from the devices", resolve_uncertain()));
+    for (int c = 0; c < CHANNELS; c++) begin
+      fatal_allowed[c] = 0;
+      fatal_required[c] = 0;
+      fatal_seen[c] = 0;
+    end
+    while (cycle < core_release_cycle + RESET_STRETCH)
+      @(posedge ck_core);
+    core_in_reset = 0;
+    wait_cycles(10);
+    core_reset_grace = 0;
+    for (int p = 0; p < CLIENTS; p++)
+      flushed[p].delete();
+  endtask
+
+  // Wait for every client port to become ready
+  task automatic wait_ready(int limit);
+    longint start;
+    bit all;
+    start = cycle;
+    do begin
+      @(posedge ck_core);
+      all = 1;
+      for (int p = 0; p < CLIENTS; p++)
+        all &= req_ready[p];
+    end while (!all && cycle - start < limit);
+    if (!all)
+      report_error($sformatf("client ports not ready %0d cycles after the reset", limit));
+  endtask
+
+  // Print the run's figures and verdict
+  function automatic void finish_run();
+    int read_worst;
+    int write_worst;
+    read_worst = 0;
+    write_worst = 0;
+    for (int p = 0; p < CLIENTS; p++) begin
+      if (read_latency_max[p] > read_worst)
+        read_worst = read_latency_max[p];
+      if (write_latency_max[p] > write_worst)
+        write_worst = write_latency_max[p];
+    end
+    note($sformatf("worst read latency %0d cycles, worst write latency to the device %0d cycles",
+                   read_worst, write_worst));
+    note($sformatf("write data at worst %0d cycles after its command on the PHY port (limit 7)", write_delay_worst));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Saturate every client with uniformly random reads and writes and measure busy command slots
+  task automatic test_workload();
+    longint start;
+    longint window;
+    real lowest;
+    real share;
+    real mean;
+    int lowest_port;
+    all_traffic(50, 100, 95, 21);
+    note("workload: every client saturating, random addresses, half reads");
+    wait_cycles(400);
+    for (int p = 0; p < CLIENTS; p++)
+      busy[p] = 0;
+    measuring = 1;
+    start = cycle;
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    wait_cycles(4000);
+    measuring = 0;
+    window = cycle - start;
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    lowest = 100.0;
+    lowest_port = 0;
+    mean = 0.0;
+    for (int p = 0; p < CLIENTS; p++) begin
+      share = 100.0 * real'(busy[p]) / real'(window);
+      mean += share / CLIENTS;
+      if (share < lowest) begin
+        lowest = share;
+        lowest_port = p;
+      end
+    end
+    note($sformatf("busy command slots over %0d cycles: mean %0.2f%%, lowest %0.2f%% on channel %0d port %s",
+                   window, mean, lowest, lowest_port / 2, lowest_port % 2 ? "b" : "a"));
+    $display("FIGURE slot_busy_min_pct %0.2f", lowest);
+    $display("FIGURE queue_depth %0d", QUEUE_DEPTH);
+    drain(3000);
+  endtask
+
+  task automatic test_reads();
+    note("reads only, on pools of 4096 addresses that were never written");
+    all_traffic(100, 90, 90, 12);
+    wait_cycles(1500);
+    drain(3000);
+  endtask
+
+  task automatic test_writes();
+    note("writes only, on pools of 128 addresses");
+    all_traffic(0, 95, 100, 7);
+    wait_cycles(1200);
+    drain(3000);
+    sweep(7);
+  endtask
+
+  // Same-address sequences on one port, then on both ports of a device
+  task automatic test_order();
+    logic [20:0] addr;
+    logic [20:0] other;
+    note("one port: random reads and writes on 4 addresses, back to back");
+    all_traffic(50, 100, 100, 2);
+    wait_cycles(500);
+    note("one port: read, write, read on one address in consecutive cycles");
+    stop_traffic();
+    for (int p = 0; p < CLIENTS; p++) begin
+      addr = pool_base[p] | 21'h40;
+      other = pool_base[p] | 21'h49;
+      push_access(p, 1, addr, random_data());
+      for (int k = 0; k < 12; k++)
+        push_access(p, 0, pool_base[p] | 21'(random_below(4)), '0);
+      push_access(p, 0, addr, '0);
+      push_access(p, 1, addr, random_data());
+      push_access(p, 0, addr, '0);
+      push_access(p, 1, addr, random_data());
+      push_access(p, 1, addr, random_data());
+      push_access(p, 0, addr, '0);
+      push_access(p, 0, addr, '0);
+      push_access(p, 1, other, random_data());
+      push_access(p, 0, other, '0);
+      push_access(p, 1, addr, random_data());
+      push_access(p, 0, other, '0);
+      push_access(p, 0, addr, '0);
+    end
+    drain(2000);
+    all_traffic(50, 100, 100, 3);
+    wait_cycles(400);
+    drain(2000);
+    sweep(3);
+
+    note("both ports of each device on one shared pool of 8 addresses");
+    for (int c = 0; c < CHANNELS; c++)
+      pool_base[2 * c + 1] = pool_base[2 * c];
+    all_traffic(50, 100, 100, 3);
+    wait_cycles(400);
+    drain(2000);
+    note($sformatf("%0d addresses used by both ports settled from the devices", resolve_raced()));
+    sweep(3);
+
+    note("both ports write one address in the same cycle, then both read it");
+    for (int c = 0; c < CHANNELS; c++) begin
+      addr = pool_base[2 * c] | 21'h25;
+      push_access(2 * c, 1, addr, random_data());
+      push_access(2 * c + 1, 1, addr, random_data());
+    end
+    drain(1000);
+    void'(resolve_raced());
+    for (int c = 0; c < CHANNELS; c++) begin
+      addr = pool_base[2 * c] | 21'h25;
+      push_access(2 * c, 0, addr, '0);
+      push_access(2 * c + 1, 0, addr, '0);
+    end
+    drain(1000);
+  endtask
+
+  // One read among a stream of writes, and one write among a stream of reads
+  task automatic test_streams();
+    int bound;
+    int read_worst;
+    int write_worst;
+    bound = STARVE_LIMIT + 150;
+    note($sformatf("even clients stream writes and odd clients stream reads, and the lone access must finish within %0d cycles",
+                   bound));
+    for (int p = 0; p < CLIENTS; p++) begin
+      set_traffic(p, p % 2 ? 100 : 0, 100, 100, 6);
+      if (p % 2)
+        write_bound[p] = bound;
+      else
+        read_bound[p] = bound;
+    end
+    wait_cycles(150);
+    for (int p = 0; p < CLIENTS; p++)
+      push_access(p, p % 2 == 0 ? 0 : 1, pool_base[p] | 21'h800, random_data());
+    wait_cycles(600);
+    drain(3000);
+    read_worst = 0;
+    write_worst = 0;
+    for (int p = 0; p < CLIENTS; p++) begin
+      if (p % 2 == 0 && read_latency_max[p] > read_worst)
+        read_worst = read_latency_max[p];
+      if (p % 2 == 1 && write_latency_max[p] > write_worst)
+        write_worst = write_latency_max[p];
+    end
+    note($sformatf("lone read answered within %0d cycles, lone write at its device within %0d cycles (bound %0d)",
+                   read_worst, write_worst, bound));
+    for (int p = 0; p < CLIENTS; p++) begin
+      push_access(p, 0, pool_base[p] | 21'h800, '0);
+      read_bound[p] = 1500;
+      write_bound[p] = 1500;
+    end
+    drain(1000);
+    sweep(6);
+  endtask
+
+  // Parity errors: single ones, a second during the replay, and a read then write of one address
+  task automatic test_parity();
+    logic [20:0] watched;
+    logic [31:0] count;
+    int replays_low;
+    int replays_high;
+    note($sformatf("parity errors with read data returned %0d cycles after the command", return_latency[0]));
+    pe_delay[0] = 8;
+    watched = pool_base[0] | 21'h400;
+    push_access(0, 1, watched, random_data());
+    all_traffic(50, 70, 100, 5);
+    wait_cycles(200);
+
+    note("single parity errors, port a of channel 0 and one port of every other channel");
+    flip_next[0][0] = 1;
+    for (int c = 1; c < CHANNELS; c++)
+      flip_next[c][c % 2] = 1;
+    wait_cycles(300);
+
+    note("single parity error on port b of channel 0 and the other port of every other channel");
+    flip_next[0][1] = 1;
+    for (int c = 1; c < CHANNELS; c++)
+      flip_next[c][1 - c % 2] = 1;
+    wait_cycles(300);
+
+    note("a parity error, and a second one on a reissued command of the replay");
+    flip_next[0][0] = 1;
+    flip_after_clear[0][1] = 3;
+    wait_cycles(400);
+
+    note("read then write of one address on port a, with a parity error on port b just after the read");
+    trigger[0] = '{1, 0, watched, 0, 1};
+    push_access(0, 0, watched, '0);
+    push_access(0, 1, watched, random_data());
+    push_access(0, 0, watched, '0);
+    wait_cycles(400);
+    if (trigger[0].active)
+      report_error("the watched read never reached the device");
+
+    drain(3000);
+    push_access(0, 0, watched, '0);
+    sweep(5);
+
+    // Accept the second error of the replay as a replay of its own or as part of the first
+    for (int c = 0; c < CHANNELS; c++) begin
+      register_read(channel_register(c, REG_PARITY), count);
+      replays_high = parity_events[c];
+      replays_low = (c == 0) ? parity_events[c] - 1 : parity_events[c];
+      note($sformatf("channel %0d: %0d parity errors injected, %0d replays logged, %0d clears",
+                     c, parity_events[c], count, clears[c]));
+      if (int'(count) < replays_low || int'(count) > replays_high)
+        report_error($sformatf("channel %0d: PARITY reads %0d, expected %0d to %0d", c, count, replays_low, replays_high));
+      if (clears[c] < int'(count))
+        report_error($sformatf("channel %0d: %0d replays but only %0d clears", c, count, clears[c]));
+      register_expect(channel_register(c, REG_STATUS), 32'h0, 32'h3, "STATUS");
+    end
+    register_expect(REG_FATAL, 32'h0, 32'hFF, "FATAL");
+  endtask
+
+  // Persistent parity errors on channel 0 and PE# stuck low on channel 1 make both fatal
+  task automatic test_fatal();
+    logic [31:0] value;
+    longint start;
+    int taken [4];
+    int clears_before;
+    note("persistent address parity errors on channel 0, PE# stuck low on channel 1");
+    all_traffic(50, 60, 100, 5);
+    for (int p = 0; p < 4; p++)
+      read_bound[p] = 4000;
+    wait_cycles(200);
+    open_for_fatal(0);
+    open_for_fatal(1);
+    flip_always[0][0] = 1;
+    pe_stuck[1] = 1;
+
+    start = cycle;
+    value = '0;
+    while ((value & 32'h3) != 32'h3 && cycle - start < 4000) begin
+      wait_cycles(50);
+      register_read(REG_FATAL, value);
+    end
+    if ((value & 32'hFF) != 32'h3)
+      report_error($sformatf("FATAL reads %h %0d cycles after the faults, expected 03", value, cycle - start));
+    else
+      note($sformatf("channels 0 and 1 fatal after %0d cycles", cycle - start));
+    for (int c = 0; c < 2; c++) begin
+      fatal_seen[c] = 1;
+      fatal_required[c] = 1;
+    end
+
+    note("fatal channels keep answering: reads fail, writes are dropped, credits return");
+    for (int p = 0; p < 4; p++) begin
+      taken[p] = accepted_reads[p] + accepted_writes[p];
+      read_bound[p] = 600;
+    end
+    wait_cycles(400);
+    for (int p = 0; p < 4; p++)
+      if (accepted_reads[p] + accepted_writes[p] - taken[p] < 50)
+        report_error($sformatf("client %0d took only %0d requests in 400 cycles on a fatal channel",
+                               p, accepted_reads[p] + accepted_writes[p] - taken[p]));
+    register_expect(channel_register(0, REG_STATUS), 32'h1, 32'h1, "STATUS of channel 0");
+    register_expect(channel_register(1, REG_STATUS), 32'h1, 32'h1, "STATUS of channel 1");
+    register_expect(channel_register(1, REG_CLEAR_FAIL), FATAL_CLEARS, 32'hFF, "CLEAR_FAIL of channel 1");
+    register_expect(channel_register(0, REG_CLEAR_FAIL), 32'h0, 32'hFF, "CLEAR_FAIL of channel 0");
+    register_read(channel_register(0, REG_PARITY), value);
+    note($sformatf("channel 0 logged %0d replays, channel 1 %0d clears", value, clears[1]));
+    if (value < FATAL_REPLAYS)
+      report_error($sformatf("channel 0: PARITY reads %0d, below %0d replays", value, FATAL_REPLAYS));
+    register_read(channel_register(1, REG_PARITY), value);
+    if (value == 0)
+      report_error("channel 1: PARITY reads 0 although PE# fell");
+    drain(3000);
+
+    note("core reset ends the fatal state");
+    flip_always[0][0] = 0;
+    pe_stuck[1] = 0;
+    clears_before = clears[0];
+    core_reset_pulse(12);
+    wait_ready(60);
+
+    // Wait for channel 0 to clear the flag that its device still holds
+    wait_cycles(200);
+    note($sformatf("channel 0 sent %0d clears since the core reset", clears[0] - clears_before));
+    if (clears[0] == clears_before)
+      report_error("channel 0 left the device's parity flag set after the core reset");
+    register_expect(REG_FATAL, 32'h0, 32'hFF, "FATAL after the core reset");
+    register_expect(channel_register(0, REG_STATUS), 32'h0, 32'h3, "STATUS of channel 0");
+    register_expect(channel_register(1, REG_STATUS), 32'h0, 32'h3, "STATUS of channel 1");
+    register_expect(channel_register(1, REG_CLEAR_FAIL), 32'h0, 32'hFF, "CLEAR_FAIL of channel 1 after the core reset");
+    all_traffic(50, 80, 100, 5);
+    wait_cycles(300);
+    drain(2000);
+    sweep(5);
+  endtask
+
+  // Stored single and double errors, and each DINV line flipped on return
+  task automatic test_ecc();
+    logic [20:0] addr;
+    logic [71:0] flip;
+    logic [31:0] value;
+    int key;
+    int first;
+    int second;
+    logic [20:0] last_single;
+    logic [31:0] corrected [CHANNELS];
+    note("writing every pool address once");
+    for (int p = 0; p < CLIENTS; p++)
+      for (int a = 0; a < 32; a++)
+        push_access(p, 1, pool_base[p] | 21'(a), random_data());
+    drain(2000);
+
+    note("flipping stored bits and DINV lines");
+    for (int p = 0; p < CLIENTS; p++) begin
+      int singles;
+      int checks;
+      int doubles;
+      singles = p < 2 ? 4 : 1;
+      checks = p < 2 ? 2 : 1;
+      doubles = p < 2 ? 3 : 1;
+      for (int a = 0; a < 16; a++) begin
+        addr = pool_base[p] | 21'(a);
+        key = key_of(p / 2, addr);
+        flip = '0;
+        if (a < singles) begin
+          flip[random_below(64)] = 1'b1;
+        end else if (a < singles + checks) begin
+          flip[64 + random_below(8)] = 1'b1;
+        end else if (a < singles + checks + doubles) begin
+          first = random_below(72);
+          second = (first + 1 + random_below(71)) % 72;
+          flip[first] = 1'b1;
+          flip[second] = 1'b1;
+        end else if (a < singles + checks + doubles + 4) begin
+          if (p < 2 || a == singles + checks + doubles)
+            dinv_flip[key] = 4'(1 << (a - singles - checks - doubles));
+        end
+        if (flip != '0) begin
+          device_memory[key] = device_word(key) ^ flip;
+          reference[key] = reference_word(key) ^ flip;
+        end
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      for (int s = 0; s < 4; s++)
+        status_count[c][s] = 0;
+    sweep(5);
+
+    note("one last uncorrectable read on port b of channel 0 and a corrected one on port a of channel 2");
+    last_single = pool_base[4] | 21'h0;
+    push_access(1, 0, pool_base[1] | 21'(4 + 2 + 2), '0);
+    push_access(4, 0, last_single, '0);
+    drain(500);
+    for (int c = 0; c < CHANNELS; c++) begin
+      register_read(channel_register(c, REG_CORRECTED), corrected[c]);
+      note($sformatf("channel %0d: %0d corrected and %0d uncorrectable reads checked", c,
+                     status_count[c][CORRECTED], status_count[c][UNCORRECTABLE]));
+      if (corrected[c] != status_count[c][CORRECTED])
+        report_error($sformatf("channel %0d: CORRECTED reads %0d, expected %0d", c, corrected[c],
+                               status_count[c][CORRECTED]));
+      register_expect(channel_register(c, REG_UNCORRECTABLE), status_count[c][UNCORRECTABLE], 32'hFFFF,
+                      "UNCORRECTABLE");
+      register_expect(channel_register(c, REG_PARITY), 32'h0, 32'hFFFF, "PARITY");
+    end
+    register_expect(channel_register(0, REG_LAST_ECC), {1'b1, 5'b0, 1'b1, 1'b1, 3'b0, pool_base[1] | 21'(8)},
+                    32'h83FF_FFFF, "LAST_ECC of channel 0");
+    register_expect(channel_register(2, REG_LAST_ECC), {1'b1, 5'b0, 1'b0, 1'b0, 3'b0, last_single},
+                    32'h83FF_FFFF, "LAST_ECC of channel 2");
+
+    note("clearing the logs of channel 0");
+    register_write(channel_register(0, REG_CLEAR), 32'h1);
+    wait_cycles(4);
+    register_expect(channel_register(0, REG_CORRECTED), 32'h0, 32'hFFFF_FFFF, "CORRECTED after CLEAR");
+    register_expect(channel_register(0, REG_UNCORRECTABLE), 32'h0, 32'hFFFF_FFFF, "UNCORRECTABLE after CLEAR");
+    register_expect(channel_register(0, REG_LAST_ECC), 32'h0, 32'h8000_0000, "LAST_ECC after CLEAR");
+    register_expect(channel_register(2, REG_CORRECTED), corrected[2], 32'hFFFF, "CORRECTED of channel 2");
+
+    note("rewriting the damaged words");
+    dinv_flip.delete();
+    for (int p = 0; p < CLIENTS; p++)
+      for (int a = 0; a < 16; a++)
+        push_access(p, 1, pool_base[p] | 21'(a), random_data());
+    drain(1000);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int s = 0; s < 4; s++)
+        status_count[c][s] = 0;
+    sweep(5);
+    for (int c = 0; c < CHANNELS; c++)
+      if (status_count[c][OK] == 0 || status_count[c][CORRECTED] + status_count[c][UNCORRECTABLE] != 0)
+        report_error($sformatf("channel %0d: rewritten words read back with errors", c));
+  endtask
+
+  // core_rst_n alone in mid-traffic, short and long, with requests waiting for the first cycle after it
+  task automatic test_core_reset();
+    logic [31:0] scratch;
+    logic [31:0] id;
+    logic [1:0] resp;
+    bit aborted;
+    int total;
+    scratch = random32();
+    register_write(REG_SCRATCH, scratch);
+    register_expect(REG_SCRATCH, scratch, '1, "SCRATCH");
+    all_traffic(40, 100, 100, 5);
+    wait_cycles(300);
+
+    // A short pulse leaves reads in flight that return while the core is still held in reset
+    core_reset_pulse(3);
+    wait_cycles(300);
+    note("a long pulse, with an AXI read waiting through it");
+    fork
+      core_reset_pulse(16);
+      begin
+        wait (core_in_reset);
+        watch_first = 1;
+        for (int p = 0; p < CLIENTS; p++)
+          first_taken[p] = 0;
+      end
+      begin
+        wait_cycles(RESET_REACH + 2);
+        u_axi.read(REG_ID, 0, id, resp, aborted);
+        if (aborted || resp != 2'b00 || id != ID_VALUE)
+          report_error($sformatf("AXI read of ID across the core reset gave %h (resp %0d)", id, resp));
+      end
+    join
+    for (int p = 0; p < CLIENTS; p++) begin
+      if (first_taken[p] == 0)
+        report_error($sformatf("client %0d never became ready after the core reset", p));
+      else if (p == 0)
+        note($sformatf("client ports ready %0d cycles after core_rst_n rose, and the waiting requests were taken then",
+                       first_taken[p] - core_release_cycle));
+    end
+    total = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      total += poisoned[c];
+    note($sformatf("%0d writes cut off by the resets reached their devices poisoned", total));
+    if (total == 0)
+      report_error("no write was cut off by a core reset");
+    wait_cycles(300);
+    drain(3000);
+    sweep(5);
+    register_expect(REG_SCRATCH, 32'h0, '1, "SCRATCH after the core reset");
+  endtask
+
+  // Record, per client, that a request waiting through the reset is taken in the first ready cycle
+  always @(posedge ck_core) begin
+    if (watch_first)
+      for (int p = 0; p < CLIENTS; p++)
+        if (first_taken[p] == 0 && req_ready[p]) begin
+          first_taken[p] = cycle;
+          if (!req_valid[p])
+            report_error($sformatf("client %0d: no request waiting when the port became ready", p));
+        end
+  end
+
+  // The AXI register map, and aresetn alone in mid-traffic
+  task automatic test_registers();
+    logic [31:0] scratch;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit aborted;
+    bit write_aborted;
+    logic [11:0] unmapped [7];
+    note("register map");
+    all_traffic(50, 60, 100, 5);
+    register_expect(REG_ID, ID_VALUE, '1, "ID");
+    register_expect(REG_FATAL, 32'h0, '1, "FATAL");
+    register_expect(REG_SCRATCH, 32'h0, '1, "SCRATCH");
+    scratch = random32();
+    register_write(REG_SCRATCH, scratch);
+    register_expect(REG_SCRATCH, scratch, '1, "SCRATCH");
+    register_write(REG_ID, ~ID_VALUE);
+    register_expect(REG_ID, ID_VALUE, '1, "ID after a write");
+    register_write(REG_FATAL, '1);
+    register_expect(REG_FATAL, 32'h0, '1, "FATAL after a write");
+    unmapped = '{12'h00C, 12'h010, 12'h0FC, 12'h11C, 12'h1FC, 12'h200, 12'hFFC};
+    foreach (unmapped[i]) begin
+      register_write(unmapped[i], random32());
+      register_expect(unmapped[i], 32'h0, '1, "unmapped");
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      register_write(channel_register(c, REG_CORRECTED + 12'h4), '1);
+      for (int r = 0; r < 6; r++)
+        register_expect(channel_register(c, REG_CORRECTED + 12'(4 * r)), 32'h0, '1, "channel log");
+      register_write(channel_register(c, REG_CLEAR), 32'h1);
+    end
+    register_expect(REG_SCRATCH, scratch, '1, "SCRATCH");
+
+    note("aresetn low between a write's address and its data, then a read in the first cycle after");
+    fork
+      u_axi.write(REG_SCRATCH, ~scratch, 12, resp, write_aborted);
+      begin
+        repeat (4) @(posedge aclk);
+        aresetn <= 1'b0;
+        repeat (6) @(posedge aclk);
+        aresetn <= 1'b1;
+      end
+    join
+    if (!write_aborted)
+      report_error("the AXI write finished although aresetn fell before its data");
+    u_axi.read(REG_SCRATCH, 0, data, resp, aborted);
+    if (aborted || resp != 2'b00 || data != scratch)
+      report_error($sformatf("SCRATCH reads %h (resp %0d) after aresetn, expected %h", data, resp, scratch));
+
+    note("aresetn low while read data waits for rready");
+    fork
+      u_axi.read(REG_ID, 30, data, resp, aborted);
+      begin
+        repeat (10) @(posedge aclk);
+        aresetn <= 1'b0;
+        repeat (5) @(posedge aclk);
+        aresetn <= 1'b1;
+      end
+    join
+    if (!aborted)
+      report_error("the AXI read finished although aresetn fell before rready");
+    u_axi.write(REG_SCRATCH, scratch ^ 32'h00FF_00FF, 0, resp, aborted);
+    if (aborted || resp != 2'b00)
+      report_error("AXI write in the first cycle after aresetn failed");
+    register_expect(REG_SCRATCH, scratch ^ 32'h00FF_00FF, '1, "SCRATCH");
+    register_expect(REG_ID, ID_VALUE, '1, "ID");
+    wait_cycles(200);
+    drain(3000);
+    sweep(5);
+  endtask
+
+  // Response backpressure: slow and stopped response ready
+  task automatic test_backpressure();
+    for (int p = 0; p < CLIENTS; p++)
+      read_bound[p] = 6000;
+    note("response ready 20%");
+    all_traffic(70, 100, 20, 6);
+    wait_cycles(600);
+    note("response ready held low for 200 cycles");
+    set_ready(0);
+    wait_cycles(200);
+    note("response ready 60%");
+    set_ready(60);
+    wait_cycles(300);
+    drain(4000);
+    sweep(6);
+  endtask
+
+  // run selection
+  initial begin
+    core_rst_n = 1'b0;
+    aresetn = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    clocks_configured = 0;
+    cycle = 0;
+    error_count = 0;
+    measuring = 0;
+    core_in_reset = 0;
+    core_reset_grace = 0;
+    checks_enabled = 0;
+    write_delay_worst = 0;
+    watch_first = 0;
+    core_release_cycle = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("latency=%d", forced_latency))
+      forced_latency = 0;
+    drift = $test$plusargs("drift");
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    seed_random(seed);
+    build_tables();
+
+    rclk_phase[0] = period_ns * (0.05 + 0.4 * real'(random_below(1000)) / 1000.0);
+    rclk_phase[1] = period_ns * (0.05 + 0.4 * real'(random_below(1000)) / 1000.0);
+    for (int p = 0; p < CLIENTS; p++) begin
+      pool_base[p] = {4'(p), 5'(random32()), 12'h000};
+      traffic[p] = '{0, 50, 100, 100, 5, pool_base[p], -1};
+      read_bound[p] = 1500;
+      write_bound[p] = 1500;
+      read_late_seen[p] = 0;
+      write_late_seen[p] = 0;
+      read_latency_max[p] = 0;
+      write_latency_max[p] = 0;
+      accepted_reads[p] = 0;
+      accepted_writes[p] = 0;
+      last_accept[p] = 0;
+      busy[p] = 0;
+      first_taken[p] = 0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      return_latency[c] = forced_latency != 0 ? forced_latency : 10 + (c + seed) % 5;
+      pe_delay[c] = 0;
+      pe_stuck[c] = 0;
+      trigger[c] = '{0, 0, '0, 0, 0};
+      parity_events[c] = 0;
+      clears[c] = 0;
+      poisoned[c] = 0;
+      fatal_allowed[c] = 0;
+      fatal_required[c] = 0;
+      fatal_seen[c] = 0;
+      for (int x = 0; x < 2; x++) begin
+        flip_next[c][x] = 0;
+        flip_always[c][x] = 0;
+        flip_after_clear[c][x] = 0;
+      end
+      for (int s = 0; s < 4; s++)
+        status_count[c][s] = 0;
+    end
+    watchdog_cycles = (test_name == "workload") ? 12000 : 9000;
+    note($sformatf("test %s, seed %0d, period %0.3f ns, read return latency %0d to %0d cycles%s", test_name, seed,
+                   period_ns, forced_latency != 0 ? forced_latency : 10, forced_latency != 0 ? forced_latency : 14,
+                   drift ? ", drifting read clocks" : ""));
+    note($sformatf("read clocks rise %0.3f and %0.3f ns after ck_core, and half a period later", rclk_phase[0],
+                   rclk_phase[1]));
+    clocks_configured = 1;
+
+    // Release the resets. Checks begin once the reset has reached every output.
+    wait_cycles(RESET_REACH);
+    core_in_reset = 1;
+    checks_enabled = 1;
+    wait_cycles(4);
+    aresetn <= 1'b1;
+    core_rst_n <= 1'b1;
+    core_release_cycle = cycle;
+    wait_cycles(RESET_STRETCH);
+    core_in_reset = 0;
+    wait_ready(40);
+    note("out of reset");
+
+    case (test_name)
+      "workload":     test_workload();
+      "reads":        test_reads();
+      "writes":       test_writes();
+      "order":        test_order();
+      "streams":      test_streams();
+      "parity":       test_parity();
+      "fatal":        test_fatal();
+      "ecc":          test_ecc();
+      "core_reset":   test_core_reset();
+      "registers":    test_registers();
+      "backpressure": test_backpressure();
+      default:        report_error($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
