@@ -3,7 +3,7 @@
 package qdrc_pkg;
 
   // sizing
-  localparam int QUEUE_DEPTH  = 16;
+  localparam int QUEUE_DEPTH  = 8;
   localparam int FIFO_DEPTH   = 32;
   localparam int WINDOW       = 24;
   localparam int STARVE_LIMIT = 128;
