@@ -85,10 +85,10 @@ set sram_straps {-width 0.12 -spacing 0.2 -pitch 2.0 -offset 0.6}
 
 # Scan
 # The top's own chains take the last scan ports, after the partitions' chains:
-# 23 on ck_core and then one on aclk.
+# 31 on ck_core and then one on aclk.
 set scan_twins {DFFHQNx SDFHx DFFLQNx SDFLx}
 set scan_enable scan_en
-set scan_chains {ck_core 23 aclk 1}
+set scan_chains {ck_core 31 aclk 1}
 set scan_max_length 600
 set scan_async_inputs {core_rst_n aresetn}
 
