@@ -1,0 +1,111 @@
+====
+Runs
+====
+
+One row for each run that decided something. Times are at SS (0.63 V, 100 C)
+with 5% OCV; "ideal" means before the clock tree. Each run's record is the file
+named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first-synthesis
+     - 4a684b9
+     - qdrc_channel, depth 16
+     - synthesis
+     - met by estimate
+     -
+     -
+     -
+     -
+     - 6,299.5
+     - 2026-12-20-first-synthesis.rst
+   * - first-synthesis
+     - c21ae62
+     - qdrc_channel, depth 8
+     - synthesis
+     - met by estimate
+     -
+     -
+     -
+     -
+     - 5,349.2
+     - 2026-12-20-first-synthesis.rst
+   * - placement-depth16
+     - 4a684b9
+     - qdrc_channel
+     - detailed placement
+     - +69.8 (ideal)
+     - 0
+     - +23.0 (ideal)
+     - not routed
+     - not routed
+     - 7,450.4
+     - 2026-12-20-placement.rst
+   * - placement-depth16
+     - 4a684b9
+     - kinnow_qdrc
+     - detailed placement
+     - +98.4 (ideal)
+     - 0
+     - +1.0 (ideal)
+     - not routed
+     - not routed
+     - 10,006.9
+     - 2026-12-20-placement.rst
+   * - placement-depth8
+     - c509f02
+     - qdrc_channel
+     - detailed placement
+     - +49.9 (ideal)
+     - 0
+     - +24.7 (ideal)
+     - not routed
+     - not routed
+     - 6,338.5
+     - 2026-12-20-placement.rst
+   * - placement-depth8
+     - c509f02
+     - kinnow_qdrc
+     - detailed placement
+     - +104.4 (ideal)
+     - 0
+     - +1.1 (ideal)
+     - not routed
+     - not routed
+     - 9,581.9
+     - 2026-12-20-placement.rst
+
+Testbench runs
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Result
+   * - bench-depth16
+     - 4a684b9
+     - ``signoff run signoff/kinnow_qdrc.toml --only lock,design,bench``
+     - 12 of 12 runs pass, 46 s of runs, ``slot_busy_min_pct`` 97.1, depth 16
+   * - bench-depth16
+     - 4a684b9
+     - ``signoff run signoff/qdrc_channel.toml --only lock,design,bench``
+     - 12 of 12 runs pass (the partition tested as ``dut.u_channel0``), 41 s of runs
+   * - bench-depth8
+     - c21ae62
+     - ``signoff run signoff/kinnow_qdrc.toml --only lock,design,bench``
+     - 12 of 12 runs pass, ``slot_busy_min_pct`` 96.55, depth 8
