@@ -118,9 +118,12 @@ Review of the plan
        905 ps, and about 250 ps more at depth 24.
      - Serious
      - Ready is a register, which takes about 150 ps out of the loop, the pick
-       cone is LVT (about 790 ps at depth 16), and the loop's registers take
-       no offset.
-     - Setup at sign-off
+       cone may use LVT and SLVT cells where it needs them (about 790 ps at
+       depth 16 in LVT), and the loop's registers take
+       no offset. The depth is now 8, which shortens the loop.
+     - Setup at sign-off. The placed partition's worst path, the pick payload
+       into the issue register, has +49.9 ps with ideal clocks (run
+       ``placement-depth8``).
    * - B4
      - A buffer's delay at FF is about half that at SS, so one planned value
        cannot hold an offset over about 80 ps within 20 ps at both corners.
@@ -202,10 +205,11 @@ Review of the revised plan
        queue turns so often that no allowed depth reaches 97%, and the model
        gives 94.4% at depth 24.
      - Serious
-     - A read FIFO and a write FIFO of 32 ahead of a pick queue of 16, a fence
+     - A read FIFO and a write FIFO of 32 ahead of the pick queue, a fence
        for same-address order between them, and a credit count for each
-       type.
-     - Throughput model (97.40% at these depths). ``+test=workload``.
+       type. The pick queue has 8 entries, where the floor is 94%.
+     - Throughput model (96.86% at depth 8, 97.40% at 16). ``+test=workload``
+       (96.55% in run ``bench-depth8``, 97.1% in run ``bench-depth16``).
        ``model-pipeline-no-fence`` (``pipeline_type_fence.txt``)
    * - R4
      - The command and its write data each take 2 cycles through the PHY,

@@ -266,12 +266,12 @@ Clocks, resets and test
      - 1 in scan shift, 0 in functional mode
    * - ``scan_in``
      - in
-     - 248
+     - 256
      - Scan chain inputs. Chain 28c + k is chain k of channel c, and chains
-       224 to 247 are the top's own, chain 247 shifting on ``aclk``.
+       224 to 255 are the top's own, chain 255 shifting on ``aclk``.
    * - ``scan_out``
      - out
-     - 248
+     - 256
      - Scan chain outputs, tied low until the chains are stitched
 
 

@@ -41,8 +41,12 @@ in the package and both levels follow.
      - Value
      - Meaning
    * - ``QUEUE_DEPTH``
-     - 16
-     - Pick-queue entries of each port. Any value from 8 to 24 is accepted.
+     - 8
+     - Pick-queue entries of each port. Any value from 8 to 24 is accepted,
+       and 8 is chosen because its partition comes nearest the estimate of
+       26,000 cells (30,037 cells against 36,419 at 16 in run
+       ``first-synthesis``, recorded in "First synthesis and the choice of
+       depth").
    * - ``FIFO_DEPTH``
      - 32
      - Entries of each type FIFO, and credits of each type that the top holds
@@ -73,8 +77,11 @@ in the package and both levels follow.
    * - ``CHANNEL_SCAN_CHAINS``
      - 28
      - Scan chains of each partition
+   * - ``TOP_OWN_SCAN_CHAINS``
+     - 32
+     - Scan chains of the top's own flops
    * - ``TOP_SCAN_CHAINS``
-     - 248
+     - 256
      - Scan chains at the top, the partitions' included
 
 
@@ -408,7 +415,7 @@ pick to their release (30 for reads), which leaves more than 30 for the FIFO
 and the pick queue ahead, so 64 slots keep such a stream at full rate. With
 mixed traffic at saturation a pool can still fill for a few cycles at the start
 of a long run of one type, because up to 32 entries of that type wait in its
-FIFO and up to 16 in the pick queue while the window fills. Ready is then low
+FIFO and up to 8 in the pick queue while the window fills. Ready is then low
 until a slot is freed, as when a credit runs out. The throughput model frees
 slots at window exit, counts these stalls and reports each pool's peak use (see
 `Throughput`_).
@@ -453,11 +460,18 @@ Pick loop
 
 The pick loop launches and captures on the same queue registers, so no skew
 offset can move time into it. Its chain is one oldest-ready selection, one 8:1
-choice of the other port's candidate by bank, and the update. At depth 16 it is
-estimated at about 790 ps at SS in LVT, against about 905 ps left after
-uncertainty and OCV. The pick cone is therefore mapped to LVT, ready is a
-register outside the loop, and AP and AINV are stored with each entry, because
-a count over 22 bits in the issue path would take about 640 ps.
+choice of the other port's candidate by bank, and the update. At depth 16 it
+was estimated at about 790 ps at SS in LVT, against about 905 ps left after
+uncertainty and OCV. At depth 8 the selection covers half as many entries, so
+the loop is shorter. Synthesis takes RVT cells first and LVT or SLVT only
+where a path needs them, which puts most of the pick cone in the faster
+flavours. Ready is a register outside the loop, and AP and AINV are stored with each entry, because a count
+over 22 bits in the issue path would take about 640 ps.
+
+The placed partition's worst path is the pick payload into the issue
+register, at +49.9 ps with ideal clocks (run ``placement-depth8``). This path
+branches off the loop, so it can still take the issue registers' late offset
+(see `Insertion and skew schedule`_).
 
 
 Special cases
@@ -748,8 +762,8 @@ Hold buffers must stay under the specification's 8% of the cell area in each
 partition and 10% at the top. Their main users are the inputs of the 32 SRAMs,
 whose view asks for 50 ps of hold, and the paths around scheduled offsets at
 FF. SLVT cells may be at most the specification's 28% of the cells of each
-level. Cells are RVT first, and
-the pick cone is LVT.
+level. Synthesis takes RVT cells first and a faster flavour only where a path
+needs it.
 
 
 Scan
@@ -767,14 +781,17 @@ Each partition has ``CHANNEL_SCAN_CHAINS`` = 28 chains (``scan_in[27:0]``,
 ``scan_out[27:0]``). Chains 0 to 23 shift on ``ck_core``, chains 24 and 25 on
 ``phy_a_rclk`` and chains 26 and 27 on ``phy_b_rclk``. Each read clock takes
 two chains because the capture FIFO of one port alone holds about 608 rclk
-flops, more than one chain may hold. With the flop count of the first
-synthesis (see `Die and partition outline`_), less about 1,220 rclk flops,
-each ``ck_core`` chain holds about 460 flops.
+flops, more than one chain may hold. The first synthesis at depth 8 has
+10,951 flops (see `Die and partition outline`_). Less about 1,220 rclk flops,
+that is (10,951 - 1,220) / 24, or about 405 flops for each ``ck_core`` chain.
+After stitching, the longest chain holds 405 flops on ``ck_core`` and 309 on
+each read clock (run ``placement-depth8``).
 
-The top has 24 chains of its own, the last of them on ``aclk`` and the others
-on ``ck_core``, so ``TOP_SCAN_CHAINS`` = 8 x 28 + 24 = 248 (``scan_in[247:0]``,
-``scan_out[247:0]``). Chain k of ``u_channelc`` is top chain 28c + k, and the
-top's own chains are 224 to 247. The scan outputs are tied low in the RTL
+The top has ``TOP_OWN_SCAN_CHAINS`` = 32 chains of its own, 31 on ``ck_core``
+and the last on ``aclk``, so ``TOP_SCAN_CHAINS`` = 8 x 28 + 32 = 256
+(``scan_in[255:0]``, ``scan_out[255:0]``). Chain k of ``u_channelc`` is top
+chain 28c + k, and the top's own chains are 224 to 255. They hold at most 438
+flops (run ``placement-depth8``). The scan outputs are tied low in the RTL
 until the chains are stitched. The RTL and the flow take these counts from
 the package, so they never appear as literals.
 
@@ -786,9 +803,9 @@ Die and partition outline
 -------------------------
 
 The die is a rectangle of about 3:1. The eight partitions sit in a row along
-the south edge, ``u_channel0`` at the west end, each facing its PHY, with 12 um
-channels between them. Client ports leave on the north edge, AXI4-Lite on the
-east and scan on the west.
+the south edge, ``u_channel0`` at the west end, each facing its PHY, with
+channels of about 12 um between them. Client ports leave on the north edge,
+AXI4-Lite on the east and scan on the west.
 
 Each partition is sized for the specification's 58% utilization, which is
 judged on the placed partition as the area of every cell, scan flops and tap
@@ -796,65 +813,94 @@ cells included, over the core area. The placed partition must lie between 56
 and 64%, because placement adds buffers and repairs to the synthesized cells.
 The floorplan step adds up the synthesized cell area with every flop counted at
 the size of its scan flop, divides it by 0.58 and keeps the first plan's shape
-of 64 x 112 um. The core is then rounded to whole sites and rows, and the die
-adds a 1.08 um margin on each side.
+of 64 x 112 um. The core is then rounded up to whole sites and rows, and the
+die adds a 1.08 um margin on each side.
 
-The first synthesis, recorded in runs/, gave these figures.
+At ``QUEUE_DEPTH`` 8 the cell area with scan flops is 6,147.5 um2, so the core
+needs 6,147.5 / 0.58 = 10,599 um2. At 64:112 that is 77.82 um wide, which
+rounds to 1,442 sites (77.868 um), and 505 rows (136.350 um) hold the rest.
+The partition is therefore 80.028 x 138.510 um. At depth 16 the partition had
+36,419 cells and the same flow made it 86.346 x 149.580 um (runs
+``first-synthesis`` and ``placement-depth16``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Quantity
-     - First synthesis run
-   * - Cells
-     - 36,474
-   * - Cell area
-     - 6,301.5 um2
+     - Value
+     - Run
+   * - Cells after synthesis
+     - 30,037
+     - ``first-synthesis``, depth 8
+   * - Cell area after synthesis
+     - 5,349.2 um2
+     - ``first-synthesis``, depth 8
    * - Flops
-     - 12,255
+     - 10,951
+     - ``first-synthesis``, depth 8
    * - SLVT share of cells
-     - 3.7%
-   * - Core from the floorplan step
-     - 84.24 x 147.42 um
+     - 2.4%
+     - ``first-synthesis``, depth 8
+   * - Cell area with scan flops
+     - 6,147.5 um2
+     - ``placement-depth8``
+   * - Core
+     - 77.868 x 136.350 um
+     - ``placement-depth8``
    * - Partition (die)
-     - 86.40 x 149.58 um
+     - 80.028 x 138.510 um
+     - ``placement-depth8``
+   * - Placed cells
+     - 32,136
+     - ``placement-depth8``
    * - Utilization after placement
-     - 60.5%
+     - 60%
+     - ``placement-depth8``
 
 With the partition's width W and height H, the die is 8W + 7 x 12 + 20 um
 wide, which leaves 10 um at each end, and about H + 93 um high (the strips,
-gap and band below). For the partition of the first synthesis this gives
-about 795 x 243 um, 3.3:1, before the flow rounds each region to its grid and
-adds a small margin around the SRAM row.
+gap and band below). For W = 80.028 and H = 138.510 this gives about
+744 x 232 um. The flow then places the partitions at a pitch that is a
+multiple of 0.432 um, the least common multiple of the M5 pitch and the site
+width, so the channels are 11.988 um and the ends 10.368 um. It also rounds each region up to whole
+rows and puts a 1.08 um margin around the SRAM row, so the die is
+744.876 x 235.440 um, 3.16:1 (run ``placement-depth8``).
 
 The regions are stacked from the south edge as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 70
+   :widths: 16 12 18 54
 
    * - Region
      - Height (um)
+     - At depth 8 (um)
      - Content
    * - South strip
      - 4
+     - 0 to 4.05
      - PHY pins on M5, each under its partition's own pin
    * - Partitions
      - H
+     - 4.05 to 142.56
      - ``u_channel0`` (west) to ``u_channel7`` (east), orientation R0, port a
        logic in the west half and port b in the east half
    * - Gap
      - 34
+     - 142.56 to 176.58
      - The top's registers facing each partition, wires on M7 and M6
    * - SRAM band
      - 28
-     - One macro high. Each channel's slice holds staging a (MY), port a logic,
-       reorder a (R0), then the same for port b, with the SRAM pins facing
-       their port logic. The AXI4-Lite engine and register decode sit at the
-       east end, and each slice holds its channel's error log.
+     - 176.58 to 208.44
+     - One macro high, with its margins. Each channel's slice holds staging a
+       (MY), port a logic, reorder a (R0), then the same for port b, with the
+       SRAM pins facing their port logic. The AXI4-Lite engine and register
+       decode sit at the east end, and each slice holds its channel's error
+       log.
    * - North strip
      - 27
+     - 208.44 to 235.44
      - Client ingress and response registers, client pins on the north edge
        above their channel
 
@@ -866,37 +912,38 @@ and its top-side pins on the north edge, on M5, with ``ck_core`` at the north
 edge centre. Its scan pins, ``scan_en`` and ``test_mode`` are on its west edge,
 on M4.
 
-M4 and M5 both have a 48 nm pitch. The track counts below are for the die and
-partition of the first synthesis.
+M4 and M5 both have a 48 nm pitch, so an edge's track count is its length
+divided by 0.048 um. The counts below are for the die and partition at
+depth 8.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 40 16 44
 
    * - Edge
      - Pins
      - Tracks
    * - Top north (16 clients x 168)
      - 2,688
-     - About 16,500 on M5 over 795 um
+     - 744.876 / 0.048 = 15,518 on M5
    * - Top south (8 channels x 360, clock, reset)
      - 2,882
-     - About 16,500 on M5
+     - 15,518 on M5
    * - Top east (AXI4-Lite, ``aclk``, ``aresetn``)
      - 114
-     - About 5,000 on M4 over 243 um
-   * - Top west (2 x 248 scan, ``scan_en``, ``test_mode``)
-     - 498
-     - About 5,000 on M4
+     - 235.440 / 0.048 = 4,905 on M4
+   * - Top west (2 x 256 scan, ``scan_en``, ``test_mode``)
+     - 514
+     - 4,905 on M4
    * - Partition south (PHY)
      - 360
-     - 1,800 on M5 over 86.4 um
+     - 80.028 / 0.048 = 1,667 on M5
    * - Partition north (top side, clock, reset)
      - 416
-     - 1,800 on M5
+     - 1,667 on M5
    * - Partition west (2 x 28 scan, ``scan_en``, ``test_mode``)
      - 58
-     - 3,116 on M4 over 149.6 um
+     - 138.510 / 0.048 = 2,885 on M4
 
 Layers and M7 tracks
 --------------------
@@ -907,14 +954,15 @@ of the M7 tracks over the whole block for its own buses, so the top leaves one
 third of each M7 stripe pitch as a routing blockage stripe.
 
 M7 runs north to south at a 64 nm pitch, which suits the wires between the SRAM
-band and the partitions. A channel's slice is W + 12 um wide, about 98 um for
-the partition of the first synthesis, and holds about 1,537 M7 tracks, of which
-about 1,025 are left to the top after the reserved 56 of every 168. The top has
-414 wires to each partition, which are 205 for each port (29 command, 2
-credit, 7 staging read, 64 staging data, 7 free notice, 73 response and 23 ECC
-log) and 4 channel log lines. They take about 40% of the top's M7 tracks in the
-slice, which leaves the rest for the M7 straps and for detours, and 3,312 wires
-over the eight partitions.
+band and the partitions. A channel's slice is the partition pitch, W plus one
+channel, so 80.028 + 11.988 = 92.016 um at depth 8. It holds
+92.016 / 0.064 = 1,437 M7 tracks, of which 1,437 x 112 / 168 = 958 are left to
+the top after the reserved 56 of every 168. The top has 414 wires to each
+partition, which are 205 for each port (29 command, 2 credit, 7 staging read,
+64 staging data, 7 free notice, 73 response and 23 ECC log) and 4 channel log
+lines. They take 414 / 958, about 43% of the top's M7 tracks in the slice,
+which leaves the rest for the M7 straps and for detours, and 3,312 wires over
+the eight partitions.
 
 Power grid and IR drop
 ----------------------
@@ -1177,9 +1225,9 @@ selects one table.
      - 0.17
      - 64 / 64
 
-At depth 16 a staging or reorder pool runs empty in 0.03% of the cycles. The
-idle slots are almost all turns, at
-exactly 4 slots each.
+At depth 16 a staging or reorder pool runs empty in 0.03% of the cycles, and
+at depth 8 neither pool reaches its 64 slots. The idle slots are almost all
+turns, at exactly 4 slots each.
 
 .. list-table:: Type FIFO depth with a pick queue of 16 (``--table fifo``)
    :header-rows: 1
@@ -1272,21 +1320,45 @@ seeds.
      - 97.36, 97.34, 97.33
 
 A measurement that starts at reset can therefore miss the floor although the
-design meets it, so the workload run must let about 2,000 cycles pass before
-it measures. ``QUEUE_DEPTH`` 16 and ``FIFO_DEPTH`` 32 are chosen. At a pick
-queue of 16, 32 is the smallest FIFO depth that meets the floor.
+design meets it. At depth 16 the workload run would have to let about 2,000
+cycles pass before it measures. At depth 8 the floor is 94% and the model's
+figure 96.86%, so the run warms up for 400 cycles and measures 4,000, which
+keeps all twelve runs near the bench's time budget.
+
+``QUEUE_DEPTH`` 8 and ``FIFO_DEPTH`` 32 are chosen. Depth 8 brings the
+partition nearest the estimate of 26,000 cells (see `Die and partition
+outline`_), and its floor of 94%
+leaves 2.86 points of margin in the model, against 0.40 at depth 16. The long
+runs of one type are built in the type FIFOs rather than in the pick queue, so
+the FIFO depth matters more than the queue depth. At a pick queue of 16, 32 is
+the smallest FIFO depth that meets the floor, and the steps down to 24 and 16
+cost 0.62 and then 0.99 points. The FIFO depth was not swept at a pick queue
+of 8, so it stays at 32. With FIFOs of 32 at depth 8 the model's peak use of
+the 64-slot pools is 61 staging and 62 reorder slots, so the pools do not
+limit it.
 
 The workload run (``+test=workload``) saturates every client with uniformly
 random addresses and half reads and prints ``FIGURE slot_busy_min_pct``, the
-lowest busy share of the 16 device ports, and ``FIGURE queue_depth``.
+lowest busy share of the 16 device ports, and ``FIGURE queue_depth``. Both
+depths meet their floor. A run is lower than the model because it is short and
+takes the lowest of 16 ports.
 
 .. list-table:: Workload run
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 18 16 18 22 26
 
    * - ``QUEUE_DEPTH``
      - Floor (%)
+     - Model (%)
      - ``slot_busy_min_pct``
+     - Run
+   * - 8
+     - 94.0
+     - 96.86
+     - 96.55
+     - ``bench-depth8``
    * - 16
      - 97.0
-     - Not yet run
+     - 97.40
+     - 97.1
+     - ``bench-depth16``
