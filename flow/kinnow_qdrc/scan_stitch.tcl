@@ -36,7 +36,7 @@ proc driven_by_port {iterm} {
       }
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[[$driver getInst] getMaster] getName]]} {
       return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
