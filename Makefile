@@ -170,6 +170,7 @@ include flow/kinnow_qdrc/top.mk
 # ---------------------------------------------------------------------------
 
 include model/model.mk
+include signoff/checks/checks.mk
 
 .PHONY: all test ci
 
