@@ -274,6 +274,14 @@ Clocks, resets and test
      - 256
      - Scan chain outputs, tied low until the chains are stitched
 
+Every control output is 0 or 1 from the end of the core reset on. Four data
+outputs can be unknown until their first use, because they come from storage
+that nothing has written yet: ``clP_rsp_rdata`` and ``clP_rsp_tag`` (valid
+only with ``clP_rsp_valid``), ``s_axi_rdata`` (valid only with
+``s_axi_rvalid``) and ``phyC_x_wdata`` (meaningful only 5 cycles after a write
+command). The known-output check (``make check-known-outputs``) holds every
+other output to this.
+
 
 Client ports
 ============
