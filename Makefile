@@ -147,13 +147,20 @@ $(CHANNEL_VIEWS)/$(CHANNEL).%: $(CHANNEL_DIR)/final.%
 # Skew schedule measurement
 skew-report-channel: $(CHANNEL_DIR)/reports/skew_measured_final.rst
 
-$(CHANNEL_DIR)/reports/skew_measured_final.rst: $(CHANNEL_DIR)/final.odb flow/report_skew.tcl
+$(CHANNEL_DIR)/reports/skew.sha256: $(CHANNEL_DIR)/final.odb FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" flow/report_skew.tcl flow/clocks.tcl $(CHANNEL_INPUTS) \
+	  $(CHANNEL_DIR)/final.odb $(CHANNEL_DIR)/final.spef
+
+$(CHANNEL_DIR)/reports/skew_measured_final.rst: $(CHANNEL_DIR)/reports/skew.sha256
 	REPORT_STAGE=final $(CHANNEL_ENV) $(call place_and_route,flow/report_skew.tcl,$(CHANNEL_DIR)/report_skew.log)
 
 # Routed picture
 routed-picture-channel: $(CHANNEL_DIR)/$(CHANNEL)_routed.png
 
-$(CHANNEL_DIR)/$(CHANNEL)_routed.png: $(CHANNEL_DIR)/final.def flow/picture.tcl
+$(CHANNEL_DIR)/routed_picture.sha256: $(CHANNEL_DIR)/final.odb FORCE
+	@$(STAMP) $@ flow/picture.tcl $(CHANNEL_DIR)/final.def
+
+$(CHANNEL_DIR)/$(CHANNEL)_routed.png: $(CHANNEL_DIR)/routed_picture.sha256
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHANNEL_DIR)/final.def PICTURE_FILE=$@ \
 	  $(OPENROAD) -exit -no_splash flow/picture.tcl
 

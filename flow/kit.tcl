@@ -8,6 +8,15 @@ foreach vt {R L SL} {
 }
 read_lef $kit/lef/fakeregfile_64x64.lef
 
+# Read the abstracts of hardened blocks
+# A level with blocks names their abstracts in block_lefs, and their timing
+# views by corner in block_libraries, before it sources this file.
+if {[info exists block_lefs]} {
+  foreach lef $block_lefs {
+    read_lef $lef
+  }
+}
+
 # List a corner's timing views
 # The SRAM has a typical view alone, which stands in at every corner. The FF
 # corner ships two SIMPLE RVT views, and sign-off times the older one.
@@ -19,6 +28,10 @@ proc corner_libraries {corner} {
     }
   }
   lappend files $::kit/lib/NLDM/fakeregfile_64x64.lib
+  if {[info exists ::block_libraries]} {
+    lappend files {*}[dict get $::block_libraries $corner]
+  }
+  return $files
 }
 
 # Read the timing views

@@ -66,6 +66,10 @@ set cts_cluster_diameter 40
 set cts_wire_layer M5
 set cts_route_layers M4-M6
 
+# Only the roots get double spacing. Double-spaced trunks below them crossed
+# the pick logic at its densest column and left two gcell edges over capacity.
+set cts_spacing_rule root_only
+
 # Insertion and skew limits (ps) of each clock at SS. ck_core may reach 600 ps
 # from the top's pin, of which the top takes 230 ps to this partition's pin.
 set clock_limits {
@@ -93,10 +97,11 @@ set skew_limit 150
 
 # Timing repair
 # Setup and hold are repaired at SS and FF together, in both modes, so that
-# the scan shift paths get their hold buffers too.
+# the scan shift paths get their hold buffers too. Hold keeps 10 ps in hand,
+# because flat timing of a block inside its top reads hold a few ps worse.
 set repair_corners {ss ff}
 set shift_sdc constraints/qdrc_channel_shift.sdc
-set hold_margin 5
+set hold_margin 10
 set hold_buffer_limit 8.0
 set slvt_limit 28.0
 
@@ -107,4 +112,5 @@ set supply_max_layer M6
 set route_layer_adjustment 0.25
 
 # Fill
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold has its own fillers, whose implant matches that of its neighbours.
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,211 @@
+======================================
+Skew schedule of the channel partition
+======================================
+
+The channel partition balances its ``ck_core`` tree and then clocks one group
+of registers late on purpose: the issue registers. Every other ``ck_core``
+register, the pick loop's own registers included, is held within the tree's
+ordinary skew. The read clocks ``phy_a_rclk`` and ``phy_b_rclk`` carry no
+offset.
+
+An offset is the mean clock arrival of a group's registers less the mean
+arrival of the clock's other registers, at one corner. A buffer's delay at FF
+is about half its delay at SS, so each offset is planned and measured at both
+corners. After routing, each offset must lie within 20 ps of its plan at its
+own corner, and none may exceed 150 ps.
+
+
+Offsets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 12 34
+
+   * - Group
+     - Registers
+     - Plan at SS (ps)
+     - Plan at FF (ps)
+     - Paths served
+   * - Issue
+     - ``u_scheduler.iss_*`` and ``u_scheduler.stg_*_rd_*`` (76 registers:
+       the issue register of each port and its staging read duplicate)
+     - +40
+     - +20
+     - From the pick queue's entries through the payload multiplexer into the
+       issue register, cycle P to P+1
+
+The issue register loads the picked entry's address, slot, AINV and AP. The
+multiplexer that selects them branches off the pick loop, so the loop's own
+registers launch these paths but do not capture them, and a late clock at the
+issue register adds to their time without taking any from the loop. The paths
+that the issue register starts have time to spare: the PHY command register
+(P+1 to P+2), the replay window and the turnaround history that feeds back
+into the pick.
+
+The offset is built behind the balanced tree. Every leaf net that reaches the
+group gets one ``BUFx4_ASAP7_75t_R`` in front of the group's clock pins, 15
+leaf nets in all. The buffers are kept from later repair, which would size or
+remove them as ordinary buffers.
+
+
+Why the offset is applied
+=========================
+
+The offset was chosen from the path report of the built tree, before any
+offset and before timing repair, at SS with the wires estimated from the
+placement. The worst paths into the issue registers were among the worst of the
+partition, while the paths that they start had over 300 ps to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Worst setup slack at SS
+     - Without offset (ps)
+     - With the planned offset (ps)
+   * - Into the issue registers
+     - 23.6
+     - 64.7
+   * - Out of the issue registers
+     - 312.5
+     - 263.2
+
+One buffer gives about 40 ps at SS, which takes the issue paths clear of the
+pick loop's own paths, so that repair spends its effort on the loop. A larger
+offset would gain nothing while the loop binds the period, and would cost hold
+buffers at FF on the paths into the group.
+
+
+Candidates left without offset
+==============================
+
+The plan names two more candidate groups. Neither is applied, because no path
+report asks for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Candidate
+     - Reason for no offset
+   * - Staging-data registers at the north edge (``stg_*_data_q``)
+     - On the built tree at SS, the input path from ``stg_x_rd_data`` had
+       300 ps of setup slack after the 370 ps that the top takes, and the
+       path on to the SEC-DED encode register had 117 ps. Neither needs an
+       offset.
+   * - Staging SRAMs' read clock pins (early)
+     - The SRAMs stand at the top level, so an early offset is the top's
+       decision. The partition's staging data input keeps its full budget.
+
+
+Measured after routing
+======================
+
+The tables below come from run ``channel-routed-depth8`` (``QUEUE_DEPTH`` 8,
+34,583 cells), recorded in ``runs/``. ``flow/report_skew.tcl`` (``make
+skew-report-channel``) wrote them from the routed database ``final.odb`` with
+the parasitics that the final stage extracted, in one session at SS and FF.
+The script fails when an offset lies more than 20 ps from its plan or above
+150 ps, when the skew outside the groups exceeds 100 ps on ``ck_core`` or
+80 ps on a read clock, or when any register's insertion exceeds the limit.
+``ck_core`` may take 370 ps in the partition, the specification's 600 ps less
+the 230 ps that the top takes to the partition's clock pin, and each read
+clock 350 ps.
+
+.. list-table:: Offsets after routing
+   :header-rows: 1
+
+   * - Group
+     - Corner
+     - Registers
+     - Planned (ps)
+     - Measured (ps)
+     - Arrivals (ps)
+   * - Issue
+     - SS
+     - 76
+     - 40
+     - 42.4
+     - 217 to 237
+   * - Issue
+     - FF
+     - 76
+     - 20
+     - 23.1
+     - 129 to 140
+
+.. list-table:: Clock arrivals outside the groups after routing
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - ``ck_core``
+     - SS
+     - 9639
+     - 186.4
+     - 237.3
+     - 13.1
+   * - ``phy_a_rclk``
+     - SS
+     - 618
+     - 99.6
+     - 101.2
+     - 3.8
+   * - ``phy_b_rclk``
+     - SS
+     - 618
+     - 98.2
+     - 99.4
+     - 2.8
+   * - ``ck_core``
+     - FF
+     - 9639
+     - 112.7
+     - 140.4
+     - 10.6
+   * - ``phy_a_rclk``
+     - FF
+     - 618
+     - 59.2
+     - 61.3
+     - 4.5
+   * - ``phy_b_rclk``
+     - FF
+     - 618
+     - 58.3
+     - 59.5
+     - 3.1
+
+The latest ``ck_core`` arrival is that of the issue group. Every figure is an
+estimate of the flow's own extraction. Sign-off extracts afresh and times
+each corner in a session of its own.
+
+
+Sign-off
+========
+
+Port budgets count from the mean clock arrival, and sign-off holds every
+register on a port path within 50 ps of that mean. The staging read
+duplicates (``u_scheduler.stg_*_rd_*``) drive the ``stg_x_rd_valid`` and
+``stg_x_rd_slot`` outputs directly, so the partition's sign-off configuration
+must list them under ``[[timing.offset]]`` with this schedule as the reason.
+The late offset costs these outputs about 40 ps of their 670 ps inside budget.
+
+
+Changing the schedule
+=====================
+
+The groups stand in ``skew_groups`` in ``flow/qdrc_channel/settings.tcl``:
+for each, its clock, the register name patterns, the delay cell, the number
+of cells chained in front of each leaf net's group pins, and the planned
+offset at SS and FF. The stage ``flow/skew.tcl`` (``make skew-channel``)
+inserts the cells after the tree and before timing repair, reports the worst
+setup slack into and out of each group before and after, and checks the
+estimated offsets against the plan. Run ``make channel`` to carry a change
+through routing, then ``make skew-report-channel`` for the measured tables,
+and copy them here.
