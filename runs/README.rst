@@ -87,6 +87,18 @@ named in the last column.
      - 9,581.9
      - 2026-12-20-placement.rst
 
+   * - channel-routed-depth8
+     - 8a4212a
+     - qdrc_channel
+     - routed, GDS, views, whole sign-off
+     - +35.9 (+46.4 sign-off)
+     - 0
+     - +6.5 at FF (+7.2 sign-off)
+     - 0
+     - 0
+     - 6,706.5
+     - 2026-12-20-channel-routed.rst
+
 Testbench runs
 ==============
 
