@@ -232,3 +232,79 @@ Review of the revised plan
      - Every run, at return latencies of 10 to 14 cycles spread over the
        channels, and ``+latency=14``. ``model-replay-no-return-wait``
        (``replay_return_wait.txt``), ``model-replay-short-window``
+
+Review of the type FIFOs
+========================
+
+The type FIFOs, the fence, the write hold and the window of 24 changed the
+plan's architecture, so the changed specification was reviewed again by a
+reader who had no part in it and read only the requirements and the
+specification. Its findings and their state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - A fence that waits for the other FIFO's recorded position to be empty
+       can alias once that position is reused, and two fenced heads then wait
+       for each other.
+     - Serious
+     - The RTL clears the fence at the event of the recorded entry leaving,
+       and it stays clear, so a reused position can't hold it. The
+       specification now says so.
+     - Open: a directed case that reuses the recorded position.
+   * - Client ready is registered, so a request can be accepted in the cycle
+       in which the stretched core reset first falls.
+     - Minor
+     - The client port enters reset one cycle later, so that request is in
+       flight when the reset starts and is dropped like any other; no
+       transfer is accepted while the logic behind the port is in reset.
+       The PHY's ld falls within two cycles of the partition's reset pin.
+     - ``+test=core_reset`` checks ready, ld and responses from 8 cycles after
+       the reset falls.
+   * - The fence acts with the pick queue not full, during a long run of one
+       type, which the specification said it never did.
+     - Minor
+     - The specification is corrected.
+     - Open: a directed fence case with the queue not full.
+   * - The PHY contract does not say what a read returns when it reaches the
+       device fewer than 6 cycles after a write to its address.
+     - Minor
+     - The project reads the device as returning the latest write in command
+       order, which the testbench's device model does.
+     - Open: a statement in the PHY contract.
+   * - The staging read request leaves the late issue group and is captured
+       by the SRAM, whose read clock may be early, so both offsets cut into
+       that path.
+     - Minor
+     - No early offset is applied at the SRAMs so far; the top's timing will
+       show the path's slack.
+     - Open: the top's routed timing.
+   * - The throughput model frees pool slots at window exit, earlier than the
+       design, so its depth-8 figure may be optimistic about the pools.
+     - Minor
+     - The workload run measures the design itself (96.55%).
+     - Open: free latencies in the model.
+   * - 430 ps of base insertion plus a 150 ps offset and its 20 ps tolerance
+       reach exactly 600 ps and leave nothing for the tree's own spread.
+     - Minor
+     - The only offset is +40 ps at SS, and the partition's latest register
+       is at 237 ps.
+     - Open: the clock targets check across both levels.
+   * - The partition is 60% utilized placed and 63.7% routed, against the
+       specification's 58%.
+     - Minor
+     - The core is sized from the synthesized area; it has to be sized from
+       the placed area with room for the tree and repair.
+     - Open: a resized floorplan.
+   * - The pipeline model makes two reads of one address keep their order,
+       which the specification does not require, so that freedom is not
+       model-checked.
+     - Minor
+     - A gap of the model.
+     - Open.
+

@@ -130,10 +130,13 @@ because neither changes the device. Three mechanisms keep that order.
 Across the two type FIFOs a fence keeps it. When a command enters its FIFO while
 the other type's FIFO holds an entry with the same address, the command records
 the position of that FIFO's youngest entry. It may not move into the pick queue
-until that entry has left its FIFO. An entry that leaves in the same cycle is
-not compared. In practice the fence acts only when the pick queue is full, as
-during a replay stop, because while the queue has room the FIFOs empty as fast
-as commands arrive.
+until that entry has left its FIFO. The fence is cleared by the event of that
+entry leaving (its FIFO pops the recorded position), and stays clear, so a later
+entry at the same position can't hold it again. An entry that leaves in the
+same cycle is not compared. The fence acts whenever the older entry of the
+other type still waits in its FIFO, which happens with the pick queue full (a
+replay stop) and also during a long run of one type, when the other type's
+FIFO fills.
 
 Inside the pick queue each entry has a dependency vector, written when the
 entry moves in. It marks every queued entry with the same address where the
@@ -1108,7 +1111,9 @@ The models changed or confirmed these points of the design:
 
 #. The write hold must also be loaded when the write enters the pick queue in
    the cycle in which a read of its address is picked (see `Order`_).
-#. The fence acts only when the pick queue is full.
+#. The fence acted in the model only with the pick queue full. A later review
+   showed that it also acts during a long run of one type, with the queue not
+   full, so that case is not covered by the model at its sizes.
 #. The clear wait is not needed for correctness, since clear waits of 0 and 1
    pass. It is kept as margin.
 #. The wait for outstanding reads is needed, because the read path is longer
