@@ -876,7 +876,14 @@ module kinnow_qdrc_tb;
   task automatic test_writes();
     note("writes only, on pools of 128 addresses");
     all_traffic(0, 95, 100, 7);
-    wait_cycles(1200);
+    wait_cycles(600);
+
+    // With no read in flight the clear waits for the last access alone. The stop also lets the
+    // writes pile up until the staging slots run out.
+    note("a parity error on one port of every device in the stream of writes");
+    for (int c = 0; c < CHANNELS; c++)
+      flip_next[c][c % 2] = 1;
+    wait_cycles(600);
     drain(3000);
     sweep(7);
   endtask
@@ -940,40 +947,116 @@ module kinnow_qdrc_tb;
     drain(1000);
   endtask
 
-  // One read among a stream of writes, and one write among a stream of reads
-  task automatic test_streams();
+  // Pad a client's accesses of one type so that its next one of that type takes the given entry of its type
+  // FIFO. The FIFO has taken every access of that type since the core reset.
+  function automatic void align_fifo(int client, bit write, int entry, int pool_bits);
+    int taken;
+    int pad;
+    taken = write ? accepted_writes[client] : accepted_reads[client];
+    pad = (entry - taken % FIFO_DEPTH + FIFO_DEPTH) % FIFO_DEPTH;
+    for (int k = 0; k < pad; k++)
+      push_access(client, write, pool_base[client] | 21'(random_below(1 << pool_bits)), random_data());
+  endfunction
+
+  // Let both ports of each device stream one type each into one bank, and add one access of the other type on
+  // each port at a chosen entry of its FIFO. The streamed writes go to distinct addresses and streamed reads
+  // never wait on each other, so while the ports take turns on the bank both queues stay full of ready
+  // entries. Each lone access must then wait for the age limit, and finish within the bound.
+  task automatic lone_access(bit writes_on_a, int entry, logic [20:0] offset);
+    localparam int SHARE_CYCLES = 100;
     int bound;
-    int read_worst;
-    int write_worst;
+    int lone_worst;
+    int lone_least;
+    bit lone_write;
+    logic [2:0] bank;
+    real share;
+    real least;
+    request_t request;
     bound = STARVE_LIMIT + 150;
-    note($sformatf("even clients stream writes and odd clients stream reads, and the lone access must finish within %0d cycles",
-                   bound));
-    for (int p = 0; p < CLIENTS; p++) begin
-      set_traffic(p, p % 2 ? 100 : 0, 100, 100, 6);
-      if (p % 2)
-        write_bound[p] = bound;
-      else
-        read_bound[p] = bound;
-    end
-    wait_cycles(150);
+    note($sformatf("port %s of each device streams writes and port %s reads on one bank, with a lone access at FIFO entry %0d that must finish within %0d cycles",
+                   writes_on_a ? "a" : "b", writes_on_a ? "b" : "a", entry, bound));
     for (int p = 0; p < CLIENTS; p++)
-      push_access(p, p % 2 == 0 ? 0 : 1, pool_base[p] | 21'h800, random_data());
-    wait_cycles(600);
-    drain(3000);
-    read_worst = 0;
-    write_worst = 0;
-    for (int p = 0; p < CLIENTS; p++) begin
-      if (p % 2 == 0 && read_latency_max[p] > read_worst)
-        read_worst = read_latency_max[p];
-      if (p % 2 == 1 && write_latency_max[p] > write_worst)
-        write_worst = write_latency_max[p];
+      align_fifo(p, (p % 2 == 1) == writes_on_a, entry, 6);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      bank = 3'(random_below(8));
+      for (int p = 2 * c; p < 2 * c + 2; p++) begin
+        lone_write = (p % 2 == 1) == writes_on_a;
+        for (int k = 0; k < 400; k++)
+          if (lone_write)
+            push_access(p, 0, pool_base[p] | 21'({3'(random_below(8)), bank}), '0);
+          else
+            push_access(p, 1, pool_base[p] | 21'({k, bank}), random_data());
+        if (lone_write)
+          write_bound[p] = bound;
+        else
+          read_bound[p] = bound;
+      end
     end
-    note($sformatf("lone read answered within %0d cycles, lone write at its device within %0d cycles (bound %0d)",
-                   read_worst, write_worst, bound));
+
+    // measure the share of each port once the padding has gone and both queues have filled
+    wait_cycles(50);
+    for (int p = 0; p < CLIENTS; p++)
+      busy[p] = 0;
+    measuring = 1;
+    wait_cycles(SHARE_CYCLES);
+    measuring = 0;
+    least = 100.0;
     for (int p = 0; p < CLIENTS; p++) begin
-      push_access(p, 0, pool_base[p] | 21'h800, '0);
+      share = 100.0 * real'(busy[p]) / real'(SHARE_CYCLES);
+      if (share < least)
+        least = share;
+      if (share < 40.0)
+        report_error($sformatf("channel %0d port %s: %0.0f%% of the slots on a bank that both ports want",
+                               p / 2, p % 2 ? "b" : "a", share));
+    end
+    note($sformatf("each port took at least %0.0f%% of the slots on the shared bank", least));
+
+    for (int p = 0; p < CLIENTS; p++) begin
+      timed_addr[p] = pool_base[p] | offset;
+      timed_armed[p] = 1;
+      timed_latency[p] = -1;
+      request.write = (p % 2 == 1) == writes_on_a;
+      request.addr = pool_base[p] | offset;
+      request.data = random_data();
+      directed[p].push_front(request);
+    end
+    wait_cycles(300);
+    for (int p = 0; p < CLIENTS; p++)
+      directed[p].delete();
+    drain(3000);
+
+    lone_worst = 0;
+    lone_least = 1 << 30;
+    for (int p = 0; p < CLIENTS; p++) begin
+      if (timed_latency[p] < 0) begin
+        report_error($sformatf("client %0d: lone access to %h never finished", p, timed_addr[p]));
+        continue;
+      end
+      if (timed_latency[p] > lone_worst)
+        lone_worst = timed_latency[p];
+      if (timed_latency[p] < lone_least)
+        lone_least = timed_latency[p];
+      if (timed_latency[p] < STARVE_LIMIT)
+        report_error($sformatf("client %0d: lone access to %h finished %0d cycles after it was taken, before the age limit of %0d",
+                               p, timed_addr[p], timed_latency[p], STARVE_LIMIT));
+    end
+    note($sformatf("lone accesses finished %0d to %0d cycles after they were taken (age limit %0d, bound %0d)",
+                   lone_least, lone_worst, STARVE_LIMIT, bound));
+    for (int p = 0; p < CLIENTS; p++) begin
+      timed_armed[p] = 0;
       read_bound[p] = 1500;
       write_bound[p] = 1500;
+    end
+  endtask
+
+  // One read among a stream of writes, and one write among a stream of reads, on each port
+  task automatic test_streams();
+    lone_access(1, 25, 21'hFF8);
+    lone_access(0, 0, 21'hFF9);
+    for (int p = 0; p < CLIENTS; p++) begin
+      push_access(p, 0, pool_base[p] | 21'hFF8, '0);
+      push_access(p, 0, pool_base[p] | 21'hFF9, '0);
     end
     drain(1000);
     sweep(6);
@@ -982,6 +1065,8 @@ module kinnow_qdrc_tb;
   // Parity errors: single ones, a second during the replay, and a read then write of one address
   task automatic test_parity();
     logic [20:0] watched;
+    logic [20:0] watched_b;
+    longint start;
     logic [31:0] count;
     int replays_low;
     int replays_high;
@@ -1010,7 +1095,7 @@ module kinnow_qdrc_tb;
     wait_cycles(400);
 
     note("read then write of one address on port a, with a parity error on port b just after the read");
-    trigger[0] = '{1, 0, watched, 0, 1};
+    trigger[0] = '{1, 0, watched, '1, 0, 1};
     push_access(0, 0, watched, '0);
     push_access(0, 1, watched, random_data());
     push_access(0, 0, watched, '0);
@@ -1018,6 +1103,38 @@ module kinnow_qdrc_tb;
     if (trigger[0].active)
       report_error("the watched read never reached the device");
 
+    // Eight writes wait in the pick queue of port b through a replay, each for a read of its address. The
+    // second error comes just after the first of them issues. A write that had not waited until its read
+    // left the window would have the second replay repeat that read after it.
+    note("eight reads and then writes of the same addresses on port b, with a parity error after the first read and after the first write");
+    traffic[1].enable = 0;
+    set_traffic(0, 100, 100, 100, 5);
+    start = cycle;
+    while ((outstanding[1].size() != 0 || expected[1].size() != 0 || req_valid[1]) && cycle - start < 300)
+      @(posedge ck_core);
+    pe_delay[0] = 1;
+    watched_b = pool_base[1] | 21'h400;
+    trigger[0] = '{1, 1, watched_b, '1, 0, 0};
+    for (int k = 0; k < 8; k++)
+      push_access(1, 0, watched_b | 21'(k), '0);
+    for (int k = 0; k < 8; k++)
+      push_access(1, 1, watched_b | 21'(k), random_data());
+    start = cycle;
+    while (trigger[0].active && cycle - start < 200)
+      @(posedge ck_core);
+    if (trigger[0].active)
+      report_error("the first watched read never reached the device");
+    trigger[0] = '{1, 1, watched_b, ~21'h7, 1, 0};
+    start = cycle;
+    while (trigger[0].active && cycle - start < 300)
+      @(posedge ck_core);
+    if (trigger[0].active)
+      report_error("no watched write reached the device");
+    pe_delay[0] = 8;
+    set_traffic(0, 50, 70, 100, 5);
+    set_traffic(1, 50, 70, 100, 5);
+    for (int k = 0; k < 8; k++)
+      push_access(1, 0, watched_b | 21'(k), '0);
     drain(3000);
     push_access(0, 0, watched, '0);
     sweep(5);
@@ -1038,76 +1155,100 @@ module kinnow_qdrc_tb;
     register_expect(REG_FATAL, 32'h0, 32'hFF, "FATAL");
   endtask
 
-  // Persistent parity errors on channel 0 and PE# stuck low on channel 1 make both fatal
+  // Persistent address parity errors on odd channels and PE# stuck low on even ones make every channel fatal
   task automatic test_fatal();
+    logic [CHANNELS-1:0] persistent;
     logic [31:0] value;
     longint start;
-    int taken [4];
-    int clears_before;
-    note("persistent address parity errors on channel 0, PE# stuck low on channel 1");
+    int taken [CLIENTS];
+    int clears_before [CHANNELS];
+    string stuck;
+    string flipped;
+    persistent = {(CHANNELS / 2){2'b10}};
+    stuck = "";
+    flipped = "";
+    for (int c = 0; c < CHANNELS; c++)
+      if (persistent[c])
+        flipped = {flipped, $sformatf(" %0d", c)};
+      else
+        stuck = {stuck, $sformatf(" %0d", c)};
+    note($sformatf("persistent address parity errors on channels%s, PE# stuck low on channels%s", flipped, stuck));
     all_traffic(50, 60, 100, 5);
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < CLIENTS; p++)
       read_bound[p] = 4000;
     wait_cycles(200);
-    open_for_fatal(0);
-    open_for_fatal(1);
-    flip_always[0][0] = 1;
-    pe_stuck[1] = 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      open_for_fatal(c);
+      if (persistent[c])
+        flip_always[c][(c / 2) % 2] = 1;
+      else
+        pe_stuck[c] = 1;
+    end
 
     start = cycle;
     value = '0;
-    while ((value & 32'h3) != 32'h3 && cycle - start < 4000) begin
+    while ((value & 32'hFF) != 32'hFF && cycle - start < 4000) begin
       wait_cycles(50);
       register_read(REG_FATAL, value);
     end
-    if ((value & 32'hFF) != 32'h3)
-      report_error($sformatf("FATAL reads %h %0d cycles after the faults, expected 03", value, cycle - start));
+    if ((value & 32'hFF) != 32'hFF)
+      report_error($sformatf("FATAL reads %h %0d cycles after the faults, expected FF", value, cycle - start));
     else
-      note($sformatf("channels 0 and 1 fatal after %0d cycles", cycle - start));
-    for (int c = 0; c < 2; c++) begin
+      note($sformatf("every channel fatal after %0d cycles", cycle - start));
+    for (int c = 0; c < CHANNELS; c++) begin
       fatal_seen[c] = 1;
       fatal_required[c] = 1;
     end
 
     note("fatal channels keep answering: reads fail, writes are dropped, credits return");
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < CLIENTS; p++) begin
       taken[p] = accepted_reads[p] + accepted_writes[p];
       read_bound[p] = 600;
     end
     wait_cycles(400);
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < CLIENTS; p++)
       if (accepted_reads[p] + accepted_writes[p] - taken[p] < 50)
         report_error($sformatf("client %0d took only %0d requests in 400 cycles on a fatal channel",
                                p, accepted_reads[p] + accepted_writes[p] - taken[p]));
-    register_expect(channel_register(0, REG_STATUS), 32'h1, 32'h1, "STATUS of channel 0");
-    register_expect(channel_register(1, REG_STATUS), 32'h1, 32'h1, "STATUS of channel 1");
-    register_expect(channel_register(1, REG_CLEAR_FAIL), FATAL_CLEARS, 32'hFF, "CLEAR_FAIL of channel 1");
-    register_expect(channel_register(0, REG_CLEAR_FAIL), 32'h0, 32'hFF, "CLEAR_FAIL of channel 0");
-    register_read(channel_register(0, REG_PARITY), value);
-    note($sformatf("channel 0 logged %0d replays, channel 1 %0d clears", value, clears[1]));
-    if (value < FATAL_REPLAYS)
-      report_error($sformatf("channel 0: PARITY reads %0d, below %0d replays", value, FATAL_REPLAYS));
-    register_read(channel_register(1, REG_PARITY), value);
-    if (value == 0)
-      report_error("channel 1: PARITY reads 0 although PE# fell");
+    for (int c = 0; c < CHANNELS; c++) begin
+      register_expect(channel_register(c, REG_STATUS), 32'h1, 32'h1, $sformatf("STATUS of channel %0d", c));
+      register_read(channel_register(c, REG_PARITY), value);
+      if (persistent[c]) begin
+        register_expect(channel_register(c, REG_CLEAR_FAIL), 32'h0, 32'hFF, $sformatf("CLEAR_FAIL of channel %0d", c));
+        note($sformatf("channel %0d logged %0d replays", c, value));
+        if (value < FATAL_REPLAYS)
+          report_error($sformatf("channel %0d: PARITY reads %0d, below %0d replays", c, value, FATAL_REPLAYS));
+      end else begin
+        register_expect(channel_register(c, REG_CLEAR_FAIL), FATAL_CLEARS, 32'hFF,
+                        $sformatf("CLEAR_FAIL of channel %0d", c));
+        note($sformatf("channel %0d sent %0d clears", c, clears[c]));
+        if (value == 0)
+          report_error($sformatf("channel %0d: PARITY reads 0 although PE# fell", c));
+      end
+    end
     drain(3000);
 
     note("core reset ends the fatal state");
-    flip_always[0][0] = 0;
-    pe_stuck[1] = 0;
-    clears_before = clears[0];
+    for (int c = 0; c < CHANNELS; c++) begin
+      flip_always[c][0] = 0;
+      flip_always[c][1] = 0;
+      pe_stuck[c] = 0;
+      clears_before[c] = clears[c];
+    end
     core_reset_pulse(12);
     wait_ready(60);
 
-    // Wait for channel 0 to clear the flag that its device still holds
+    // Wait for the channels with persistent errors to clear the flag that their devices still hold
     wait_cycles(200);
-    note($sformatf("channel 0 sent %0d clears since the core reset", clears[0] - clears_before));
-    if (clears[0] == clears_before)
-      report_error("channel 0 left the device's parity flag set after the core reset");
+    for (int c = 0; c < CHANNELS; c++)
+      if (persistent[c] && clears[c] == clears_before[c])
+        report_error($sformatf("channel %0d left the device's parity flag set after the core reset", c));
     register_expect(REG_FATAL, 32'h0, 32'hFF, "FATAL after the core reset");
-    register_expect(channel_register(0, REG_STATUS), 32'h0, 32'h3, "STATUS of channel 0");
-    register_expect(channel_register(1, REG_STATUS), 32'h0, 32'h3, "STATUS of channel 1");
-    register_expect(channel_register(1, REG_CLEAR_FAIL), 32'h0, 32'hFF, "CLEAR_FAIL of channel 1 after the core reset");
+    for (int c = 0; c < CHANNELS; c++) begin
+      register_expect(channel_register(c, REG_STATUS), 32'h0, 32'h3, $sformatf("STATUS of channel %0d", c));
+      register_expect(channel_register(c, REG_CLEAR_FAIL), 32'h0, 32'hFF,
+                      $sformatf("CLEAR_FAIL of channel %0d after the core reset", c));
+    end
     all_traffic(50, 80, 100, 5);
     wait_cycles(300);
     drain(2000);
@@ -1404,6 +1545,8 @@ module kinnow_qdrc_tb;
       accepted_reads[p] = 0;
       accepted_writes[p] = 0;
       last_accept[p] = 0;
+      timed_armed[p] = 0;
+      timed_latency[p] = -1;
       busy[p] = 0;
       first_taken[p] = 0;
     end
@@ -1411,7 +1554,7 @@ module kinnow_qdrc_tb;
       return_latency[c] = forced_latency != 0 ? forced_latency : 10 + (c + seed) % 5;
       pe_delay[c] = 0;
       pe_stuck[c] = 0;
-      trigger[c] = '{0, 0, '0, 0, 0};
+      trigger[c] = '{0, 0, '0, '1, 0, 0};
       parity_events[c] = 0;
       clears[c] = 0;
       poisoned[c] = 0;

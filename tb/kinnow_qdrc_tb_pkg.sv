@@ -51,6 +51,7 @@ package kinnow_qdrc_tb_pkg;
     bit          active;
     int          port;
     logic [20:0] addr;
+    logic [20:0] mask;
     bit          write;
     int          target;
   } trigger_t;
@@ -78,6 +79,9 @@ package kinnow_qdrc_tb_pkg;
   int       accepted_reads   [CLIENTS];
   int       accepted_writes  [CLIENTS];
   longint   last_accept      [CLIENTS];
+  bit       timed_armed      [CLIENTS];
+  logic [20:0] timed_addr       [CLIENTS];
+  int       timed_latency    [CLIENTS];
   int       status_count     [CHANNELS][4];
 
   // reference memory, keyed by channel and address
@@ -290,12 +294,18 @@ package kinnow_qdrc_tb_pkg;
     return ecc_encode(initial_data(key));
   endfunction
 
+  // Look keys up with an if, never with the conditional operator. The simulator evaluates both arms, and
+  // reading a missing key adds it with a default word that is then taken as stored.
   function automatic logic [71:0] reference_word(int key);
-    return reference.exists(key) ? reference[key] : initial_word(key);
+    if (reference.exists(key))
+      return reference[key];
+    return initial_word(key);
   endfunction
 
   function automatic logic [71:0] device_word(int key);
-    return device_memory.exists(key) ? device_memory[key] : initial_word(key);
+    if (device_memory.exists(key))
+      return device_memory[key];
+    return initial_word(key);
   endfunction
 
   function automatic void add_candidate(int key, logic [71:0] word);
@@ -319,7 +329,9 @@ package kinnow_qdrc_tb_pkg;
     channel = client / 2;
     port = client % 2;
     key = key_of(channel, request.addr);
-    used = access.exists(key) ? access[key] : 4'b0000;
+    used = 4'b0000;
+    if (access.exists(key))
+      used = access[key];
     current = reference_word(key);
     last_accept[client] = cycle;
 
@@ -377,6 +389,10 @@ package kinnow_qdrc_tb_pkg;
     latency = int'(cycle - entry.accepted);
     if (latency > read_latency_max[client])
       read_latency_max[client] = latency;
+    if (timed_armed[client] && timed_addr[client] == 21'(entry.key)) begin
+      timed_latency[client] = latency;
+      timed_armed[client] = 0;
+    end
 
     if (tag != entry.tag)
       report_error($sformatf("client %0d: response tag %0d, expected %0d (address %h)",
@@ -444,6 +460,10 @@ package kinnow_qdrc_tb_pkg;
           latency = int'(issued - pending.accepted);
           if (latency > write_latency_max[client])
             write_latency_max[client] = latency;
+          if (timed_armed[client] && timed_addr[client] == addr) begin
+            timed_latency[client] = latency;
+            timed_armed[client] = 0;
+          end
           recent[client].push_back(pending);
           if (recent[client].size() > 256)
             void'(recent[client].pop_front());

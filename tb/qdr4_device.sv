@@ -1,6 +1,7 @@
 // QDR-IV XP device with its PHY delays
 
 module qdr4_device
+  import qdrc_pkg::*;
   import kinnow_qdrc_tb_pkg::*;
 (
   input  logic        ck_core,
@@ -65,10 +66,16 @@ module qdr4_device
     longint      issued;
   } late_t;
 
+  typedef struct {
+    logic [20:0] addr;
+    longint      issued;
+  } read_t;
+
   command_t      in_flight [2][$];
   command_t      history   [2][$];
   command_t      before_clear [2][$];
   late_t         late_checks [2][$];
+  read_t         window_reads [2][$];
   return_t       returns   [2][$];
   parity_error_t errors    [$];
   clear_t        pending_clears [$];
@@ -80,6 +87,11 @@ module qdr4_device
   realtime     edge_time     [16];
   int          after_clear   [2];
   bit          clear_armed   [2];
+  longint      last_clear;
+  longint      last_command;
+  longint      last_read;
+  longint      last_reset;
+  bit          last_was_clear;
   logic        pe_next;
 
   localparam byte READ_BURST  = 1;
@@ -94,6 +106,11 @@ module qdr4_device
     b_rdinv = '0;
     pe_n = 1'b1;
     pe_next = 1'b1;
+    last_clear = -1000;
+    last_command = -1000;
+    last_read = -1000;
+    last_reset = 0;
+    last_was_clear = 0;
     for (int x = 0; x < 2; x++) begin
       after_clear[x] = 0;
       clear_armed[x] = 0;
@@ -274,8 +291,19 @@ module qdr4_device
                                  channel, write[x], intended[x]));
         if (ld[1])
           report_error($sformatf("channel %0d: port b busy during a configuration write", channel));
+        // The wait covers the CLEAR_WAIT cycles after the last access, and the clear is sent in the cycle after
+        // it and reaches the port two cycles later, as a pick does. Reads still in flight or a core reset can
+        // make it later. A clear that failed is sent again CLEAR_TIMEOUT cycles after it.
+        if (last_command > last_reset && last_was_clear && now - last_command != CLEAR_TIMEOUT)
+          report_error($sformatf("channel %0d: clear sent again %0d cycles after the one before, not %0d", channel,
+                                 now - last_command, CLEAR_TIMEOUT));
+        else if (last_command > last_reset && !last_was_clear && now - last_read > 2 * WINDOW
+                 && now - last_command != CLEAR_WAIT + 3)
+          report_error($sformatf("channel %0d: clear %0d cycles after the last access, not %0d", channel,
+                                 now - last_command, CLEAR_WAIT + 3));
         pending_clears.push_back('{now + 5, now});
         clears[channel]++;
+        last_clear = now;
         for (int y = 0; y < 2; y++) begin
           clear_armed[y] = flip_after_clear[channel][y] > 0;
           after_clear[y] = 0;
@@ -286,10 +314,38 @@ module qdr4_device
       normal[x] = 1;
     end
 
+    // track the last access and the last read for the clear's timing
+    if (core_in_reset)
+      last_reset = now;
+    if (ld[0] || ld[1]) begin
+      last_command = now;
+      last_was_clear = ld[0] && cfg;
+    end
+    if ((ld[0] && !write[0]) || (ld[1] && !write[1]))
+      last_read = now;
+
     // Check that the two ports use different banks
     if (normal[0] && normal[1] && intended[0][2:0] == intended[1][2:0])
       report_error($sformatf("channel %0d: both ports on bank %0d (a %h, b %h)",
                              channel, intended[0][2:0], intended[0], intended[1]));
+
+    // Check that a write waits until every older read of its address on its port has left the replay window,
+    // which it enters one cycle before the PHY port. Reads soon after a clear are left out, because they can
+    // be reissues of reads still in the window.
+    for (int x = 0; x < 2; x++) begin
+      while (window_reads[x].size() != 0 && now - window_reads[x][0].issued > WINDOW)
+        void'(window_reads[x].pop_front());
+      if (!normal[x])
+        continue;
+      if (write[x]) begin
+        foreach (window_reads[x][i])
+          if (window_reads[x][i].addr == intended[x])
+            report_error($sformatf("channel %0d port %0d: write to %h %0d cycles after a read of it, before the read left the replay window",
+                                   channel, x, intended[x], now - window_reads[x][i].issued));
+      end else if (now - last_clear > CLEAR_TIMEOUT + 2 * WINDOW) begin
+        window_reads[x].push_back('{intended[x], now});
+      end
+    end
 
     // Corrupt the chosen addresses, as a fault on the board's address lines would
     for (int x = 0; x < 2; x++) begin
@@ -345,12 +401,15 @@ module qdr4_device
     // Arm a parity error on the other port once a watched access passes
     if (trigger[channel].active) begin
       int x;
+      string kind;
       x = trigger[channel].port;
-      if (normal[x] && intended[x] == trigger[channel].addr && write[x] == trigger[channel].write) begin
+      kind = write[x] ? "write" : "read";
+      if (normal[x] && ((intended[x] ^ trigger[channel].addr) & trigger[channel].mask) == '0
+          && write[x] == trigger[channel].write) begin
         flip_next[channel][trigger[channel].target]++;
         trigger[channel].active = 0;
-        note($sformatf("channel %0d: watched access to %h seen, parity error armed on port %0d",
-                       channel, trigger[channel].addr, trigger[channel].target));
+        note($sformatf("channel %0d: watched %s of %h seen, parity error armed on port %0d",
+                       channel, kind, intended[x], trigger[channel].target));
       end
     end
 
