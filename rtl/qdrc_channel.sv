@@ -539,7 +539,14 @@ module qdrc_channel
 
   assign unused_inputs = ^{test_mode, scan_in, a_idle, b_idle};
 
+  // Arm the checks at the first reset
+  // From a random start the state holds any value until the reset reaches it, so
+  // the checks wait until the reset has been seen high.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge ck_core) if (rst === 1'b1) checks_on <= 1'b1;
+
   // send the clear only into an empty slot
-  assert property (@(posedge ck_core) disable iff (rst !== 1'b0) clear_send |-> !iss_a_valid && !iss_b_valid);
+  assert property (@(posedge ck_core) disable iff (!checks_on || rst !== 1'b0) clear_send |-> !iss_a_valid && !iss_b_valid);
 
 endmodule

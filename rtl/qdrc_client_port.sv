@@ -345,19 +345,26 @@ module qdrc_client_port
     end
   end
 
+  // Arm the checks at the first reset
+  // From a random start the state holds any value until the reset reaches it, so
+  // the checks wait until the reset has been seen high.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) checks_on <= 1'b1;
+
   // Check the resource accounting
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0)
     accept && req_write |-> (stage_take ? stage_next_valid : stage_slot_valid));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) ring_alloc |-> ring_used < SLOTS_FULL);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) ring_alloc |-> rd_credits != '0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) stage_take |-> wr_credits != '0);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) rd_credits <= CREDITS_FULL);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) wr_credits <= CREDITS_FULL);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) ring_alloc |-> ring_used < SLOTS_FULL);
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) ring_alloc |-> rd_credits != '0);
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) stage_take |-> wr_credits != '0);
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) rd_credits <= CREDITS_FULL);
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) wr_credits <= CREDITS_FULL);
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0)
     free_valid |-> !stage_free_map[free_slot]
                    && !(stage_slot_valid && stage_slot == free_slot)
                    && !(stage_next_valid && stage_next == free_slot));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) return_valid |-> !slot_done[return_slot]);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) ring_tail - fetch_ptr <= ring_used);
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) return_valid |-> !slot_done[return_slot]);
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) ring_tail - fetch_ptr <= ring_used);
 
 endmodule

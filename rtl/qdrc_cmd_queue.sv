@@ -387,8 +387,15 @@ module qdrc_cmd_queue
   assign write_waiting = (|(valid & write)) | wr_head_valid;
   assign idle          = ~(|valid) & ~rd_head_valid & ~wr_head_valid;
 
+  // Arm the checks at the first reset
+  // From a random start the state holds any value until the reset reaches it, so
+  // the checks wait until the reset has been seen high.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) checks_on <= 1'b1;
+
   // check that a pick takes one ready entry
-  pick_one_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  pick_one_ready: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0)
     ((pick & ~ready) == '0) && $onehot0(pick));
 
 endmodule

@@ -312,8 +312,15 @@ module qdrc_replay
   assign reissue_b_ainv  = reissue_b.ainv;
   assign reissue_b_ap    = reissue_b.ap;
 
+  // Arm the checks at the first reset
+  // From a random start the state holds any value until the reset reaches it, so
+  // the checks wait until the reset has been seen high.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) checks_on <= 1'b1;
+
   // reissue only while picks are stopped, and never shift a turning window
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) reissue |-> stop);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(window_shift && rotate));
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) reissue |-> stop);
+  assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) !(window_shift && rotate));
 
 endmodule

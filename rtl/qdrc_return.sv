@@ -161,9 +161,16 @@ module qdrc_return
       end
     end
 
+    // Arm the checks at the first reset
+    // From a random start the state holds any value until the reset reaches it, so
+    // the checks wait until the reset has been seen high.
+    logic checks_on;
+    initial checks_on = 1'b0;
+    always @(posedge clk) if (rst === 1'b1) checks_on <= 1'b1;
+
     // check the hold store against the window
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) pop && !fatal |-> write_count != read_count);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) push && !pop |->
+    assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) pop && !fatal |-> write_count != read_count);
+    assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) push && !pop |->
                      (write_count ^ read_count) != {1'b1, {INDEX_BITS{1'b0}}});
   end
 

@@ -333,8 +333,15 @@ module qdrc_scheduler
     end
   end
 
+  // Arm the checks at the first reset
+  // From a random start the state holds any value until the reset reaches it, so
+  // the checks wait until the reset has been seen high.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) checks_on <= 1'b1;
+
   // check the bank rule on every pick
-  banks_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  banks_apart: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0)
     !(pick_valid[0] && pick_valid[1] && pick_addr[0][2:0] == pick_addr[1][2:0]));
 
 endmodule

@@ -151,12 +151,19 @@ module qdrc_type_fifo
 
   assign probe_hit = |hit;
 
+  // Arm the checks at the first reset
+  // From a random start the state holds any value until the reset reaches it, so
+  // the checks wait until the reset has been seen high.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) if (rst === 1'b1) checks_on <= 1'b1;
+
   // check the credit scheme and the move
-  push_into_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  push_into_full: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0)
     !(push && valid[write_index]));
-  pop_unmovable: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  pop_unmovable: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0)
     !(pop && !head_movable));
-  select_matches_index: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  select_matches_index: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0)
     read_select == (FIFO_DEPTH'(1) << read_index));
 
 endmodule
