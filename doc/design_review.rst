@@ -107,8 +107,8 @@ Review of the plan
      - Fatal also after 4 replays with no pair retired between them. A fatal
        channel answers every read with status failed, frees its write slots
        and returns credits until core reset.
-     - ``+test=fatal``, with persistent parity errors on channel 0 and PE#
-       stuck low on channel 1. ``model-replay-no-progress-limit``
+     - ``+test=fatal``, with persistent parity errors on the odd channels and PE#
+       stuck low on the even ones. ``model-replay-no-progress-limit``
        (``replay_persistent_parity.txt``), ``model-replay-fatal-hang``
        (``replay_pe_stuck.txt``), ``model-replay-short-clear-timeout``
        (``replay_clear_timeout.txt``)
@@ -276,7 +276,7 @@ specification. Its findings and their state:
      - Minor
      - The project reads the device as returning the latest write in command
        order, which the testbench's device model does.
-     - Open: a statement in the PHY contract.
+     - The PHY contract in the specification now states it.
    * - The staging read request leaves the late issue group and is captured
        by the SRAM, whose read clock may be early, so both offsets cut into
        that path.

@@ -356,6 +356,12 @@ facts that the design and the testbench's device model rely on:
   says only that writing 1 to the address parity error clear bit of
   configuration register 3 clears the flag, so this encoding, with the clear
   bit as bit 0, is the project's reading.
+* A read returns the data of the latest write to its address in command order
+  at the device pins, on either port, even when the write's data has not yet
+  reached the device. The article does not say what the device returns for a
+  read that reaches it fewer than 6 cycles after a write to the same address,
+  so this is the project's reading, and the PHY or the device must provide it.
+  The testbench's device model behaves this way.
 
 
 Sizes and margins
@@ -813,18 +819,20 @@ AXI4-Lite on the east and scan on the west.
 Each partition is sized for the specification's 58% utilization, which is
 judged on the placed partition as the area of every cell, scan flops and tap
 cells included, over the core area. The placed partition must lie between 56
-and 64%, because placement adds buffers and repairs to the synthesized cells.
-The floorplan step adds up the synthesized cell area with every flop counted at
-the size of its scan flop, divides it by 0.58 and keeps the first plan's shape
-of 64 x 112 um. The core is then rounded up to whole sites and rows, and the
-die adds a 1.08 um margin on each side.
+and 60%. Placement adds taps, tie cells and repair buffers, which grew the
+synthesized area with scan flops by 3.8% at depth 8 (run ``placement-depth8``).
+The floorplan step therefore adds up the synthesized cell area with every flop
+counted at the size of its scan flop, adds 4%, divides by 0.58 and keeps the
+first plan's shape of 64 x 112 um. The core is then rounded up to whole sites
+and rows, and the die adds a 1.08 um margin on each side.
 
 At ``QUEUE_DEPTH`` 8 the cell area with scan flops is 6,147.5 um2, so the core
-needs 6,147.5 / 0.58 = 10,599 um2. At 64:112 that is 77.82 um wide, which
-rounds to 1,442 sites (77.868 um), and 505 rows (136.350 um) hold the rest.
-The partition is therefore 80.028 x 138.510 um. At depth 16 the partition had
-36,419 cells and the same flow made it 86.346 x 149.580 um (runs
-``first-synthesis`` and ``placement-depth16``).
+needs 6,147.5 x 1.04 / 0.58 = 11,023 um2. At 64:112 that is 79.37 um wide,
+which rounds to 1,470 sites (79.380 um), and 515 rows (139.050 um) hold the
+rest. The partition is therefore 81.540 x 141.210 um. The first floorplan,
+without the 4%, gave 80.028 x 138.510 um and 60% after placement, and at depth
+16 the partition had 36,419 cells and the same flow made it 86.346 x 149.580 um
+(runs ``first-synthesis`` and ``placement-depth16``).
 
 .. list-table::
    :header-rows: 1

@@ -27,10 +27,10 @@ proc check {ok message} {
 
 # Targets
 # The specification's: partitions at 58% on M1 to M6 (the locked limits name the
-# top layers), chains of at most 600 flops inside one clock. The placed design may
-# sit up to 6 points above the floorplan's share, for scan, buffers and repair.
+# top layers), chains of at most 600 flops inside one clock. The placed design
+# must lie within 2 points of it.
 set target_utilization 58
-set utilization_band {-2 6}
+set utilization_band {-2 2}
 set target_chain_length 600
 set limits [read [open signoff/$level.limits.toml]]
 regexp -line {^top_layer\s*=\s*"(\w+)"} $limits -> target_layer

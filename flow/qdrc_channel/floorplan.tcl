@@ -33,7 +33,7 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {[$row_site getWidth] / double($micron)}]
 set row_height [expr {[$row_site getHeight] / double($micron)}]
-set core_area [expr {$cell_area * 100.0 / $utilization}]
+set core_area [expr {$cell_area * $placement_growth * 100.0 / $utilization}]
 lassign $plan_size plan_width plan_height
 set core_width [expr {sqrt($core_area * $plan_width / $plan_height)}]
 set sites [expr {int(ceil($core_width / $site_width))}]

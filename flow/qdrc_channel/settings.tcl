@@ -5,9 +5,12 @@ set design qdrc_channel
 set sdc constraints/qdrc_channel_func.sdc
 
 # Floorplan
-# The core holds the synthesized cells at 58%, with every flop counted at the
-# size of its scan twin. Its shape is the plan's 64 x 112 um partition, resized.
+# The core holds the placed cells at 58%. Placement adds taps, ties and repair
+# buffers, which grew the synthesized area with scan flops by 3.8% at depth 8,
+# so the floorplan allows 4% on top of it. Its shape is the plan's 64 x 112 um
+# partition, resized.
 set utilization 58
+set placement_growth 1.04
 set plan_size {64 112}
 set core_margin 1.08
 set site asap7sc7p5t
