@@ -179,6 +179,29 @@ include flow/kinnow_qdrc/top.mk
 include model/model.mk
 include signoff/checks/checks.mk
 
+# Sign-off
+# Each level is built to GDS and views, then judged by the sign-off command, and
+# the project's own checks follow. Every step runs, and the target fails at the
+# end if any of them failed.
+SIGNOFF_CORES := 8
+SIGNOFF_FLAGS ?= --record
+
+.PHONY: signoff signoff-channel signoff-top
+
+signoff-channel: channel
+	signoff run signoff/$(CHANNEL).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-top: top
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff:
+	@failed=(); \
+	for step in signoff-channel signoff-top own-checks; do \
+	  $(MAKE) --no-print-directory $$step || failed+=($$step); \
+	done; \
+	if [ $${#failed[@]} -gt 0 ]; then echo "sign-off steps failed: $${failed[*]}"; exit 1; fi; \
+	echo "sign-off steps: all passed"
+
 .PHONY: all test ci
 
 all: place-channel place-top

@@ -49,8 +49,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 source /opt/signoff/sdc.tcl
+# Clock references
+# Each reference times every register of its clock again, so it is taken once a
+# clock and kept for the ports and chains below.
 set core [at_mean_arrival ck_core]
 set axi [at_mean_arrival aclk]
+set reference [dict create ck_core $core aclk $axi]
 
 # ck_core: clients
 set client_inputs [get_ports -filter "direction == input" {cl*}]
@@ -71,6 +75,7 @@ for {set channel 0} {$channel < 8} {incr channel} {
     set prefix phy${channel}_${port}
     set read [get_ports "${prefix}_qvld ${prefix}_rdata* ${prefix}_rdinv*"]
     set clock [at_mean_arrival ${prefix}_rclk]
+    dict set reference ${prefix}_rclk $clock
     set_input_delay {*}$clock -max 375 $read
     set_input_delay {*}$clock -min 0 $read
   }
@@ -101,8 +106,8 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
   set clock_name [lindex $chain_clocks $chain]
   set outside [expr {$clock_name eq "aclk" ? 800 : 400}]
   set port [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}[at_mean_arrival $clock_name] -max $outside $port
-  set_output_delay {*}[at_mean_arrival $clock_name] -min 0 $port
+  set_output_delay {*}[dict get $reference $clock_name] -max $outside $port
+  set_output_delay {*}[dict get $reference $clock_name] -min 0 $port
 }
 
 # Hold the scan inputs low

@@ -38,8 +38,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 source /opt/signoff/sdc.tcl
+# Clock references
+# Each reference times every register of its clock again, so it is taken once a
+# clock and kept for the ports and chains below.
 set core [at_mean_arrival ck_core]
 set axi [at_mean_arrival aclk]
+set reference [dict create ck_core $core aclk $axi]
 
 # Port budgets
 # The tester owns 40% of the scan period at every port, on the clock that
@@ -55,6 +59,7 @@ for {set channel 0} {$channel < 8} {incr channel} {
     set prefix phy${channel}_${port}
     set read [get_ports "${prefix}_qvld ${prefix}_rdata* ${prefix}_rdinv*"]
     set clock [at_mean_arrival ${prefix}_rclk]
+    dict set reference ${prefix}_rclk $clock
     set_input_delay {*}$clock -max 4000 $read
     set_input_delay {*}$clock -min 0 $read
   }
@@ -80,7 +85,7 @@ for {set channel 0} {$channel < 8} {incr channel} {
 }
 lappend chain_clocks {*}[lrepeat [expr {$chains - 8 * $channel_chains - 1}] ck_core] aclk
 for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
-  set clock [at_mean_arrival [lindex $chain_clocks $chain]]
+  set clock [dict get $reference [lindex $chain_clocks $chain]]
   set_input_delay {*}$clock -max 4000 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$clock -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$clock -max 4000 [get_ports "scan_out\[$chain\]"]

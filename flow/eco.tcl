@@ -18,8 +18,14 @@ set block [ord::get_db_block]
 # extracts nothing itself, so the router's patches stay in the database.
 read_spef [stage_file 12_route_detail spef]
 report_scenes "routed"
-set setup_miss [expr {[worst_slack -max] < 0}]
-set hold_miss [expr {[worst_slack -min] < 0}]
+# A level may ask for margins, else the ECO repairs misses alone.
+foreach margin {eco_setup_margin eco_hold_margin} {
+  if {![info exists $margin]} {
+    set $margin 0
+  }
+}
+set setup_miss [expr {[worst_slack -max] < $eco_setup_margin}]
+set hold_miss [expr {[worst_slack -min] < $eco_hold_margin}]
 set markers [routing_violations $reports/eco_drc_before.rpt]
 puts "eco: setup [expr {$setup_miss ? "misses" : "met"}], hold [expr {$hold_miss ? "misses" : "met"}], $markers routing violations"
 
@@ -35,10 +41,10 @@ if {$setup_miss || $hold_miss} {
   # around legalization and released after it.
   global_route -start_incremental
   if {$setup_miss} {
-    repair_timing -setup
+    repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {$hold_miss} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
   }
   set locked {}
   foreach inst [$block getInsts] {

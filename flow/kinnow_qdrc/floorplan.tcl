@@ -53,7 +53,7 @@ set pitch [snap_down [expr {$partition_width + $channel_width}] $partition_step]
 set row_start [snap_up $end_margin $partition_step]
 set row_width [expr {($channels - 1) * $pitch + $partition_width}]
 set die_width [snap_up [expr {2 * $row_start + $row_width}] $site_width]
-set partition_y [snap_up $phy_strip $row_height]
+set partition_y [snap_up $phy_strip $partition_lift]
 set partition_top [expr {$partition_y + $partition_height}]
 
 # Stack the gap, the SRAM band and the north strip on it
@@ -111,9 +111,12 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $halo_x -halo_width_y $halo_y
 
 # Keep logic out of the partition row
-# The channels, the ends of the row and the PHY strip take only the buffers
-# that repair and the clock tree put there.
-create_blockage -soft -region [list 0 0 $die_width $partition_top]
+# The channels and the ends of the row take only the buffers that repair and
+# the clock tree put there. The PHY strip stays open, so that each PHY port's
+# buffer lands between its pin and the partition pin above it. Under the
+# blockage those buffers went up the channels, and the strip and the channels
+# overflowed in global routing.
+create_blockage -soft -region [list 0 $partition_y $die_width $partition_top]
 
 # Reserve the chip's M7 tracks
 # Each stripe covers its tracks' wires, so a wire on the next track keeps its

@@ -97,8 +97,13 @@ dict for {client names} $north {
 }
 
 # Hold AXI4-Lite and its clock east, and the scan pins west
+# The scan pins stand above the row of partitions, so that the wires to the
+# partitions' own scan pins run in the gap and down the channels. Along the
+# whole edge, those of the western partitions crowded the PHY strip.
+set row_top [tcl::mathfunc::max {*}[lmap inst [dict values $partitions] { expr {[[$inst getBBox] yMax] / double($dbu)} }]]
+set height [expr {[$die dy] / double($dbu)}]
 set_io_pin_constraint -pin_names $east_names -region right:*
-set_io_pin_constraint -pin_names $west_names -region left:*
+set_io_pin_constraint -pin_names $west_names -region left:[expr {$row_top + $pin_corner_space}]-[expr {$height - $pin_corner_space}]
 
 # Place the other pins
 place_pins -hor_layers $side_pin_layer -ver_layers $pin_layer -corner_avoidance $pin_corner_space \

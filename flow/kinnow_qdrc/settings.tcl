@@ -5,14 +5,28 @@ set design kinnow_qdrc
 set sdc constraints/kinnow_qdrc_func.sdc
 
 # Partition views
-# The partition's abstract and its slow-corner timing view come from the
-# partition's own flow. Every stage reads them, because the partition is timed
-# by its view at this level.
+# The partition is timed by its views at this level. The kit reads the
+# abstract and each corner's view where a stage names these lists before it
+# sources the kit, and a stage that read the kit first takes them here.
 set partition qdrc_channel
 set partition_lef $::env(FLOW_PARTITION_LEF)
-set partition_lib $::env(FLOW_PARTITION_LIB)
-read_lef $partition_lef
-read_liberty $partition_lib
+set block_lefs [list $partition_lef]
+set block_libraries [dict create ss $::env(FLOW_PARTITION_LIB)]
+foreach {corner variable} {tt FLOW_PARTITION_TYPICAL_LIB ff FLOW_PARTITION_FAST_LIB} {
+  if {[info exists ::env($variable)]} {
+    dict set block_libraries $corner $::env($variable)
+  }
+}
+if {[info exists kit]} {
+  read_lef $partition_lef
+  foreach corner $kit_corners {
+    if {[llength $kit_corners] > 1} {
+      read_liberty -corner $corner [dict get $block_libraries $corner]
+    } else {
+      read_liberty [dict get $block_libraries $corner]
+    }
+  }
+}
 
 # Floorplan
 # The partitions stand in a row on the south edge, above the strip that holds
@@ -33,9 +47,12 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Partition spacing
-# A partition's x is a multiple of the M5 pitch and of the site width, so that
-# its pins lie on the top's M5 tracks.
+# A partition's x is a multiple of the M5 pitch and of the site width, and its
+# y a multiple of the M4 pitch and of the row height, so that its pins lie on
+# the top's M5 and M4 tracks. Off the M4 tracks, the router found no access to
+# the scan pins on the partitions' west edges.
 set partition_step 0.432
+set partition_lift 2.16
 
 # SRAMs
 # Each channel's slice is cut in two halves, port a west and port b east. A half
@@ -101,3 +118,77 @@ set place_repair_timing 1
 set route_min_layer M2
 set route_max_layer M7
 set supply_max_layer M7
+
+# Clock tree
+# The tree takes the partitions' own insertion from their views, so that their
+# pins are clocked about 200 ps ahead of the top's registers and flops in both
+# levels see about the same arrival. The SRAMs stay off the tree while it is
+# built, because the tree builder would give them a tree of their own that
+# arrives well before the registers around them. Each then gets a buffer of
+# its own beside its clock pins, fed from the register tree three levels above
+# the leaves, which clocks it about 65 ps (SS) and 40 ps (FF) ahead of the
+# registers, for the 50 ps of hold that its inputs need. Fed two levels up it
+# came out 25 ps late at FF. The read clocks keep no buffer, so that each runs
+# straight from its pin to the partition's pin with its data.
+set cts_buffer BUFx16f_ASAP7_75t_L
+set cts_cluster_size 32
+set cts_cluster_diameter 40
+set cts_wire_layer M5
+set cts_route_layers M4-M6
+set cts_spacing_rule root_only
+set sram_clock_pins {rclk wclk}
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_levels 3
+set sram_clock_reach 1.5
+set read_clock_ports phy*_rclk
+
+# Insertion and skew limits (ps) of the top's own registers at SS
+set clock_limits {
+  ck_core {insertion 600 skew 100}
+  aclk    {insertion 600 skew 100}
+}
+
+# Partition balance
+# The tree builder balances the top's registers against the latest register
+# in a partition's view, so the partitions' own registers come out about 60 ps
+# ahead of the top's. Buffers in front of each partition's clock pin bring the
+# mean arrival of its registers outside the skew groups, which the partition's
+# measured skew report gives at each corner, to that of the top's registers.
+set partition_delay_cell BUFx16f_ASAP7_75t_L
+set partition_tolerance 10
+
+# aclk balance
+# aclk has a hundred registers and a short tree of its own. Buffers in front
+# of it delay it to the mean arrival of the ck_core registers that it exchanges
+# data with, within the tolerance (ps). They are LVT like the ck_core tree,
+# because an RVT chain balanced at SS came out 52 ps early at FF.
+set aclk_delay_cell BUFx4_ASAP7_75t_L
+set aclk_tolerance 15
+
+# Timing repair
+# Setup and hold are repaired at SS and FF together, in both modes. Most hold
+# buffers go to the inputs, whose delays count from a reference register with
+# the derates between, to the SRAM inputs, whose view asks for 50 ps of hold,
+# and to the scan paths. Hold repair keeps no slack in hand, and its margin
+# lies just under zero, so that ends which meet hold narrowly get no more
+# padding. Every end that an earlier round had padded took another buffer at
+# global route (3,900 at a margin of 10 ps, 3,600 at 3 ps and at 0), and the
+# hold buffers went over their share of the area.
+set repair_corners {ss ff}
+set shift_sdc constraints/kinnow_qdrc_shift.sdc
+set hold_margin -0.01
+set hold_buffer_limit 10.0
+set slvt_limit 28.0
+
+# Global routing
+set route_layer_adjustment 0.25
+
+# Engineering change
+# The routed top is repaired where setup is within 10 ps, because sign-off read
+# the top's worst setup 3.4 ps below the flow's, and hold where it is within
+# 2 ps, for the difference between the flow's repair and flat timing.
+set eco_setup_margin 10
+set eco_hold_margin 2
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
