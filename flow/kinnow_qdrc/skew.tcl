@@ -54,7 +54,7 @@ proc mean_arrival {pins clock scene} {
 set report [read [open $::env(FLOW_PARTITION_SKEW)]]
 set partition_insertion [dict create]
 foreach {all corner mean} [regexp -all -inline {\* - ``ck_core``\s+- (\w+)\s+- \d+\s+- ([\d.]+)} $report] {
-  dict set partition_insertion $corner $mean
+  dict set partition_insertion [string tolower $corner] $mean
 }
 foreach scene $scenes {
   if {![dict exists $partition_insertion $scene]} {
