@@ -10,9 +10,12 @@ MODEL_FAULTS := pipeline-no-write-hold pipeline-no-same-cycle-hold pipeline-no-b
 	pipeline-no-fence replay-rotating replay-double-free replay-no-return-wait replay-no-progress-limit \
 	replay-fatal-hang replay-short-window replay-slow-pe replay-short-clear-timeout
 
-.PHONY: model model-replay model-pipeline $(addprefix model-,$(MODEL_FAULTS))
+# A freedom that the model allows must be reached, or the proof says nothing about it.
+MODEL_WITNESSES := pipeline-read-pass
 
-model: model-replay model-pipeline $(addprefix model-,$(MODEL_FAULTS))
+.PHONY: model model-replay model-pipeline $(addprefix model-,$(MODEL_FAULTS) $(MODEL_WITNESSES))
+
+model: model-replay model-pipeline $(addprefix model-,$(MODEL_FAULTS) $(MODEL_WITNESSES))
 	@echo "model: every check passed"
 
 # proofs
@@ -42,6 +45,11 @@ model-pipeline-no-drop:
 model-pipeline-no-fence:
 	$(MODEL_CHECK) pipeline-no-fence $(MODEL_PIPELINE) \
 		"an access is issued ahead of an older access to its address" TYPE_FENCE=false
+
+# freedoms reached
+model-pipeline-read-pass:
+	$(MODEL_CHECK) pipeline-read-pass $(MODEL_PIPELINE) \
+		"a read is issued ahead of an older read of its address" READ_ORDER_CHECK=true
 
 # replay rules taken out
 model-replay-rotating:

@@ -19,9 +19,14 @@ BANK_MASK = 0x7
 
 # Boundary latencies in cycles, each from the event to the cycle in which it counts.
 COMMAND_DELAY = 3       # client transfer at t, written into the FIFO at the end of t+3
-CREDIT_DELAY = 3        # FIFO dequeue at d, seen by the client's ready at d+3
-STAGING_FREE_DELAY = 3  # window exit at x, staging slot seen free at x+3
-RESPONSE_DELAY = 5      # window exit at x, response taken by the client at x+5 at the earliest
+CHARGE_DELAY = 2        # client transfer at t, in the top's credit and slot counters from t+2
+CREDIT_DELAY = 3        # FIFO dequeue at d, in the top's credit counter from d+3
+STAGING_FREE_DELAY = 3  # window exit at x, staging slot in the top's free count from x+3
+RESPONSE_DELAY = 5      # window exit at x, response taken and its reorder slot counted free at x+5
+
+# Ready is a register over the top's counters and asks for this many of each, because
+# the counters miss the transfers of the two cycles before.
+READY_MARGIN = 3
 
 
 @dataclass
@@ -62,6 +67,7 @@ class Result:
     ports: list
     trace: list = field(default_factory=list)
     waits: dict = field(default_factory=dict)
+    accepted: dict = field(default_factory=dict)
 
     @property
     def busy_min(self):
@@ -78,10 +84,15 @@ class Port:
         self.credit = [fifo, fifo] if fifo else [config.queue_depth]
         self.staging_free = config.pool_slots
         self.reorder_free = config.pool_slots
+        self.staging_used = 0
+        self.reorder_used = 0
+        self.ready = True
+        self.low = []
         self.seq = 0
         self.pending = None
 
         self.in_flight = deque()
+        self.charges = deque()
         self.credit_events = deque()
         self.staging_events = deque()
         self.ring = deque()
@@ -115,6 +126,7 @@ class Port:
         self.hazards = 0
         self.enter_cycle = {}
         self.waits = {}
+        self.accepted = {}
 
     def waiting(self, kind):
         return self.queue_type[kind] + len(self.fifo[kind])
@@ -149,49 +161,64 @@ class Channel:
 
     # client side at the top
     def client(self, port, cycle, measure):
-        events = port.credit_events
-        while events and events[0][0] <= cycle:
-            port.credit[events.popleft()[1]] += 1
-        events = port.staging_events
-        while events and events[0] <= cycle:
-            events.popleft()
-            port.staging_free += 1
-
         if port.pending is None:
             port.pending = port.source(port, port.seq, cycle)
             if port.pending is None:
                 return
-        credit = port.credit
-        if not (credit[0] > 0 and credit[-1] > 0 and port.staging_free > 0 and port.reorder_free > 0):
+        if not port.ready:
             if measure:
                 port.stall += 1
-                causes = port.stall_causes
-                for index, count in enumerate(credit):
-                    if count == 0:
-                        causes[index] += 1
-                if port.staging_free == 0:
-                    causes[2] += 1
-                if port.reorder_free == 0:
-                    causes[3] += 1
+                for cause in port.low:
+                    port.stall_causes[cause] += 1
             return
 
-        # accept and charge the credit and slot
+        # take the request and its slot
         kind, addr = port.pending
         port.pending = None
         seq = port.seq
         port.seq += 1
-        credit[kind if len(credit) == 2 else 0] -= 1
         if kind == WRITE:
-            port.staging_free -= 1
+            port.staging_used += 1
         else:
-            port.reorder_free -= 1
+            port.reorder_used += 1
             port.ring.append(seq)
+        port.charges.append((cycle + CHARGE_DELAY, kind))
         port.in_flight.append((cycle + COMMAND_DELAY, kind, addr, seq))
+        if self.config.trace:
+            port.accepted[seq] = cycle
 
         if measure:
-            pool = self.config.pool_slots
-            port.staging_peak = max(port.staging_peak, pool - port.staging_free)
-            port.reorder_peak = max(port.reorder_peak, pool - port.reorder_free)
+            port.staging_peak = max(port.staging_peak, port.staging_used)
+            port.reorder_peak = max(port.reorder_peak, port.reorder_used)
+
+    # counters at the top and the ready register they feed
+    def count(self, port, cycle):
+        credit = port.credit
+        events = port.credit_events
+        while events and events[0][0] <= cycle:
+            credit[events.popleft()[1]] += 1
+        events = port.staging_events
+        while events and events[0] <= cycle:
+            events.popleft()
+            port.staging_free += 1
+            port.staging_used -= 1
+        charges = port.charges
+        while charges and charges[0][0] <= cycle:
+            kind = charges.popleft()[1]
+            credit[kind if len(credit) == 2 else 0] -= 1
+            if kind == WRITE:
+                port.staging_free -= 1
+            else:
+                port.reorder_free -= 1
+            assert min(credit) >= 0 and port.staging_free >= 0 and port.reorder_free >= 0
+
+        low = [index for index, value in enumerate(credit) if value < READY_MARGIN]
+        if port.staging_free < READY_MARGIN:
+            low.append(2)
+        if port.reorder_free < READY_MARGIN:
+            low.append(3)
+        port.low = low
+        port.ready = not low
 
     # oldest-ready choice of one port
     def choose(self, port, cycle, excluded_bank):
@@ -371,6 +398,7 @@ class Channel:
             if due is not None and due <= cycle:
                 del port.taken_at[ring.popleft()]
                 port.reorder_free += 1
+                port.reorder_used -= 1
 
     def step(self, measure):
         cycle = self.cycle
@@ -389,6 +417,7 @@ class Channel:
             if self.config.fifo_depth is not None:
                 self.move(port, cycle, occupancy[index])
             self.arrive(port, cycle)
+            self.count(port, cycle)
             if cycle & 0xFFF == 0:
                 horizon = cycle - self.config.window - 2
                 recent = port.recent_reads
@@ -422,7 +451,8 @@ class Channel:
                 hazards=port.hazards,
             ))
         waits = {port.name: dict(port.waits) for port in self.ports}
-        return Result(config, ports, self.trace, waits)
+        accepted = {port.name: dict(port.accepted) for port in self.ports}
+        return Result(config, ports, self.trace, waits, accepted)
 
 
 def simulate(config, sources=None):
@@ -513,7 +543,7 @@ def print_table(name, rows, cycles, seeds):
               f"{s['staging']:>7} {s['reorder']:>7} {s['flips']:>5}")
     print("busy %: mean over seeds of the lower port's busy share; low, high: extremes over seeds")
     print("turns: read-to-write turns per 1000 cycles; turn %, bank %, none %: idle slots by cause")
-    print("stall %: cycles with client ready low; pool %: cycles with a staging or reorder pool empty")
+    print("stall %: cycles with client ready low; pool %: cycles with ready held low by a staging or reorder pool")
     print("staging, reorder: peak slots in use of 64; flips: direction changes forced by starvation")
 
 

@@ -34,6 +34,24 @@ def test_busy_share_meets_the_floor(depth, floor):
     assert result.busy_min >= floor
 
 
+# Each slot comes back through the top's counters and the registered ready, so a
+# pool of three is taken again 29 cycles after the pick of its last write and 31
+# after that of its last read.
+@pytest.mark.parametrize("kind, turn", [(model.WRITE, 29), (model.READ, 31)])
+def test_pool_slot_returns_after_window_exit(kind, turn):
+    def stream(port, seq, cycle):
+        return kind, seq << 3
+
+    config = model.Config(pool_slots=model.READY_MARGIN, cycles=300, warmup=0, trace=True)
+    result = model.simulate(config, [stream, idle])
+    picks = {i.seq: i.cycle for i in result.trace if i.port == "a"}
+    taken = result.accepted["a"]
+    print(f"{'writes' if kind else 'reads'}: third pick at {picks[2]}, fourth request taken at {taken[3]}")
+    assert [taken[seq] for seq in range(3)] == [0, 1, 2]
+    assert taken[3] - picks[2] == turn
+    assert taken[6] - picks[5] == turn
+
+
 def test_single_queue_misses_the_floor():
     result = model.simulate(model.Config(queue_depth=24, fifo_depth=None, **SHORT))
     print(f"single queue of 24: lower port {result.busy_min:.2f}%")

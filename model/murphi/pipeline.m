@@ -18,6 +18,11 @@ const
   DROP_DEQUEUED: true;
   TYPE_FENCE: true;
 
+  -- Two reads of one address may be picked in either order. Set READ_ORDER_CHECK
+  -- true to see that the model reaches such a pair.
+  READ_PASS: true;
+  READ_ORDER_CHECK: false;
+
 type
   Kind: enum { READ, WRITE };
   Address: 0..ADDRESSES-1;
@@ -169,6 +174,16 @@ begin
   return best;
 end;
 
+-- A younger eligible read of the picked read's address may go in its place.
+function MayPass(picked: Choice; e: Entry): boolean;
+begin
+  if !READ_PASS | picked = -1 then return false; endif;
+  if e = picked | !Eligible(e) then return false; endif;
+  return queue[picked].command.kind = READ
+         & queue[e].command.kind = READ
+         & queue[e].command.address = queue[picked].command.address;
+end;
+
 -- Keep the direction while its type has an eligible entry.
 function NextDirection(): Kind;
 begin
@@ -190,6 +205,24 @@ begin
     endif;
   end;
   return false;
+end;
+
+-- oldest eligible entry of the direction that the bank rule and the turnaround allow
+function DesignPick(claim: Claim): Choice;
+var picked: Choice;
+begin
+  if phase != RUN & phase != RESUMED then return -1; endif;
+  if priority_a then
+    picked := Oldest(NextDirection(), BANKS);
+  else
+    picked := Oldest(NextDirection(), claim);
+  endif;
+  if picked != -1 then
+    if queue[picked].command.kind = WRITE & !WriteAllowed() then
+      picked := -1;
+    endif;
+  endif;
+  return picked;
 end;
 
 function FreeEntry(): Choice;
@@ -243,26 +276,33 @@ begin
   return false;
 end;
 
--- Older same-address commands still waiting are an order fault.
+-- An older command of the same address still waiting is an order fault, unless both are reads.
+procedure CheckPair(older: Command; command: Command);
+begin
+  if older.address = command.address & older.request < command.request then
+    if READ_PASS & older.kind = READ & command.kind = READ then
+      assert !READ_ORDER_CHECK "a read is issued ahead of an older read of its address";
+    else
+      assert false "an access is issued ahead of an older access to its address";
+    endif;
+  endif;
+end;
+
 procedure CheckOrder(command: Command);
 begin
   for k: Kind do
     for i: FifoIndex do
       if i < fifo[k].count then
-        assert !(fifo[k].entry[i].command.address = command.address
-                 & fifo[k].entry[i].command.request < command.request)
-          "an access is issued ahead of an older access to its address";
+        CheckPair(fifo[k].entry[i].command, command);
       endif;
     end;
   end;
   if mover.valid then
-    assert !(mover.command.address = command.address & mover.command.request < command.request)
-      "an access is issued ahead of an older access to its address";
+    CheckPair(mover.command, command);
   endif;
   for e: Entry do
     if queue[e].valid then
-      assert !(queue[e].command.address = command.address & queue[e].command.request < command.request)
-        "an access is issued ahead of an older access to its address";
+      CheckPair(queue[e].command, command);
     endif;
   end;
 end;
@@ -396,7 +436,7 @@ end;
 
 -- one clock cycle
 
-procedure Cycle(offer: Offer; claim: Claim; replay: boolean);
+procedure Cycle(offer: Offer; claim: Claim; replay: boolean; pass: Choice);
 var picked: Choice;
 var issued: WindowSlot;
 var next_direction: Kind;
@@ -426,17 +466,10 @@ begin
   if replay then
     phase := STOP;
   endif;
-  if phase = RUN | phase = RESUMED then
-    if priority_a then
-      picked := Oldest(next_direction, BANKS);
-    else
-      picked := Oldest(next_direction, claim);
-    endif;
-    if picked != -1 then
-      if queue[picked].command.kind = WRITE & !WriteAllowed() then
-        picked := -1;
-      endif;
-    endif;
+  picked := DesignPick(claim);
+  if pass != -1 then
+    assert MayPass(picked, pass) "a read passes where it may not";
+    picked := pass;
   endif;
   if picked != -1 then
     progress := true;
@@ -482,10 +515,12 @@ begin
     for j: Entry do
       moving.depends[j] := queue[j].valid
                            & queue[j].command.address = moving.command.address
+                           & (!READ_PASS | queue[j].command.kind = WRITE | moving.command.kind = WRITE)
                            & !(DROP_DEQUEUED & j = picked);
     end;
     if BYPASS_AHEAD & mover.valid then
-      if mover.command.address = moving.command.address then
+      if mover.command.address = moving.command.address
+         & (!READ_PASS | mover.command.kind = WRITE | moving.command.kind = WRITE) then
         moving.depends[mover.target] := true;
       endif;
     endif;
@@ -702,14 +737,15 @@ begin
   priority_a := !priority_a;
 end;
 
-ruleset offer: Offer; claim: Claim; replay: boolean do
+ruleset offer: Offer; claim: Claim; replay: boolean; pass: Choice do
 rule "cycle"
   (offer = 0 | (requests < REQUESTS & ClientReady()))
   & (claim = BANKS | !priority_a)
   & (!replay | (phase = RUN & exists p: Position do window[p].valid endexists))
+  & (pass = -1 | (!replay & MayPass(DesignPick(claim), pass)))
 ==>
 begin
-  Cycle(offer, claim, replay);
+  Cycle(offer, claim, replay, pass);
 end;
 end;
 
