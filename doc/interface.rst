@@ -669,9 +669,10 @@ lost or reordered.
 Held responses
 --------------
 
-A client may hold ``clP_rsp_ready`` low for as long as it likes. Its responses
-wait in the reorder SRAM, their slots stay in use, and its ready falls once
-the reorder slots run out. Other clients are not affected.
+A client may hold ``clP_rsp_ready`` low for as long as it likes. The first
+response waits on the port, and the ones behind it wait in the reorder SRAM
+with their slots in use. Ready falls once the reorder slots run out. Other
+clients are not affected.
 
 Register accesses
 -----------------
