@@ -203,12 +203,12 @@ Review of the revised plan
    * - R3
      - Every turn from reads to writes leaves 4 slots idle. A single pick
        queue turns so often that no allowed depth reaches 97%, and the model
-       gives 94.4% at depth 24.
+       gives 93.40% at depth 24.
      - Serious
      - A read FIFO and a write FIFO of 32 ahead of the pick queue, a fence
        for same-address order between them, and a credit count for each
        type. The pick queue has 8 entries, where the floor is 94%.
-     - Throughput model (96.86% at depth 8, 97.40% at 16). ``+test=workload``
+     - Throughput model (96.69% at depth 8, 97.27% at 16). ``+test=workload``
        (96.55% in run ``bench-depth8``, 97.1% in run ``bench-depth16``).
        ``model-pipeline-no-fence`` (``pipeline_type_fence.txt``)
    * - R4
@@ -287,8 +287,14 @@ specification. Its findings and their state:
    * - The throughput model frees pool slots at window exit, earlier than the
        design, so its depth-8 figure may be optimistic about the pools.
      - Minor
-     - The workload run measures the design itself (96.55%).
-     - Open: free latencies in the model.
+     - The premise does not hold, because the model already counted a
+       staging slot free 3 cycles and a reorder slot 5 cycles after window
+       exit, as the design does. Its client ready
+       was not the registered ready with its margin of three, which the model
+       now gives. The lowest port falls to 96.69% at depth 8 (floor 94%) and
+       97.27% at depth 16 (floor 97%).
+     - Closed: ``python3 -m model.qdrc_throughput --table depth``, and
+       ``tests/test_throughput.py``, which checks the slot return times.
    * - 430 ps of base insertion plus a 150 ps offset and its 20 ps tolerance
        reach exactly 600 ps and leave nothing for the tree's own spread.
      - Minor
@@ -305,6 +311,9 @@ specification. Its findings and their state:
        which the specification does not require, so that freedom is not
        model-checked.
      - Minor
-     - A gap of the model.
-     - Open.
+     - In the model two reads of one address no longer depend on each other,
+       and the pick may take the younger one first. The proof passes with
+       2,245,568 states.
+     - Closed: ``model-pipeline``, and the witness run
+       ``model-pipeline-read-pass``, which reaches such a pass.
 

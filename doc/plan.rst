@@ -416,8 +416,11 @@ Slot pools
 Each port has 64 staging slots and 64 reorder slots. A write holds its staging
 slot from the client transfer until its free notice reaches the top, about 3
 cycles after its access leaves the window at P+25. A read holds its reorder
-slot until the client takes its response, at least 5 cycles after its access
-leaves the window.
+slot until its response is loaded into the port's output register, 4 cycles
+after its access leaves the window at the earliest, and the top's counter sees
+the slot free a cycle later. A response that the client holds waits in that
+register and in the reorder SRAM's read latch, which no other read changes
+until the client takes it, and the responses behind it keep their slots.
 
 A stream of one type at one access per cycle holds about 28 slots from the
 pick to their release (30 for reads), which leaves more than 30 for the FIFO
@@ -425,8 +428,10 @@ and the pick queue ahead, so 64 slots keep such a stream at full rate. With
 mixed traffic at saturation a pool can still fill for a few cycles at the start
 of a long run of one type, because up to 32 entries of that type wait in its
 FIFO and up to 8 in the pick queue while the window fills. Ready is then low
-until a slot is freed, as when a credit runs out. The throughput model frees
-slots at window exit, counts these stalls and reports each pool's peak use (see
+until a slot is freed, as when a credit runs out. The throughput model returns
+slots and credits to the counters in the cycles in which the design does, gives
+ready as the registered ready with its margin of three, counts these stalls
+and reports each pool's peak use (see
 `Throughput`_).
 
 Write data timing
@@ -994,7 +999,8 @@ allows each check five minutes. Each model advances one clock cycle per rule
 and takes the client requests, port b's bank and the injected faults as free
 choices, at the smallest sizes at which requests collide. Every rule of the
 design that a model holds can be switched off by a constant, and ``make model``
-also checks that each of 13 such runs gives its counterexample.
+also checks that each of 13 such runs gives its counterexample. A freedom that
+a model allows is made an error in one more run, which must reach it.
 
 Models
 ------
@@ -1013,7 +1019,11 @@ fence, a move register compared one stage ahead, the pick queue with its
 dependency vectors, ages and write holds, and the pick with direction keeping,
 the age limit, the turnaround and the bank rule against port b. It also holds
 the window, read data held until its access leaves the window, the staging
-frees, the reorder ring and credits, and one replay at a chosen cycle.
+frees, the reorder ring and credits, and one replay at a chosen cycle. Two
+accesses to one address depend on each other only where one of them is a
+write. The pick may take a younger ready read of the picked read's address in
+its place (``READ_PASS``), because the specification leaves the order of two
+reads of one address free.
 
 .. list-table::
    :header-rows: 1
@@ -1030,19 +1040,22 @@ frees, the reorder ring and credits, and one replay at a chosen cycle.
        state in which every request is answered.
      - 1 port, 1 address, 4 requests, window 5, 3 staging slots, 2 transient
        errors and one fault
-     - 124,538 states in 4 to 5 s
+     - 124,538 states in 3 s
    * - Pipeline
      - No queue entry, staging slot or reorder slot is held twice. No
-       dependency names a free entry. Read data and the issue order of one
-       address are kept. No cycle with priority leaves the port unchanged
-       while work is pending.
+       dependency names a free entry. Read data are kept, and no access is
+       issued ahead of an older access to its address unless both are reads.
+       No cycle with priority leaves the port unchanged while work is
+       pending.
      - 2 addresses in 2 banks, 5 requests, FIFOs of 2, pick queue of 2,
        window 3, age limit 5, 3 staging and 3 reorder slots
-     - 2,113,383 states in 11 to 25 s
+     - 2,245,568 states in 37 s
 
-Two larger runs were made once by hand and passed: the pipeline model with a
-pick queue of 3 and a window of 4 (6.94 million states in 66 s), and the
-replay model with 2 addresses (1.85 million states in 90 s).
+The times are for verifiers run on 4 threads. Two larger runs were made by
+hand with ``model/murphi/run_model.sh`` and its time limit raised
+(``MODEL_TIME_LIMIT``), and passed: the pipeline model with ``QUEUE_DEPTH=3
+WINDOW=4`` (7.45 million states in 128 s), and the replay model with
+``ADDRESSES=2`` (1.85 million states in 69 s).
 
 The replay model scales the design's delays down as follows.
 
@@ -1102,15 +1115,17 @@ equivalent. There is no fatal mode, and an adversarial port b is checked for
 starvation only by the hang check.
 
 The models also fix some choices of their own. A FIFO head is compared in the
-cycle it moves and written in the next. An entry depends on every older entry
-of its address, reads included. The direction is taken at the start of the
-cycle, and the age limit counts while the other type waits and clears when
-none waits. The pools hold 3 slots, because 2 throttled the client too early.
-Failed clears count in a row, and the count of replays without progress clears
-when a valid access leaves the window. Fatal answers every read as failed,
-even one whose data had returned. The device accepts a clear only while its
-PE# is low. Hangs are found by an assertion in the pipeline model and by
-rumur's liveness check in the replay model.
+cycle it moves and written in the next. The pick may put a younger read of
+an address ahead of an older one, which the design's oldest-ready pick never
+does, so the proof also holds for a pick that reorders such reads. The
+direction is taken at the start of the cycle, and the age limit counts while
+the other type waits and clears when none waits. The pools hold 3 slots,
+because 2 throttled the client too early. Failed clears count in a row, and the
+count of replays without progress clears when a valid access leaves the window.
+Fatal answers every read as failed, even one whose data had returned. The
+device accepts a clear only while its PE# is low. Hangs are found by an
+assertion in the pipeline model and by rumur's liveness check in the replay
+model.
 
 Findings
 --------
@@ -1126,6 +1141,11 @@ The models changed or confirmed these points of the design:
    pass. It is kept as margin.
 #. The wait for outstanding reads is needed, because the read path is longer
    than the clear's path.
+#. Two reads of one address need no dependency on each other. The proof passes
+   with the pick free to take the younger read first. With that free choice
+   taken out of a copy of the model and ``READ_ORDER_CHECK=true``, the run
+   passes with 2,113,383 states, so the oldest-ready pick keeps two reads of
+   one address in order although the specification allows it to reorder them.
 
 Counterexamples
 ---------------
@@ -1182,6 +1202,12 @@ directed case in ``tests/cases``.
      - A second clear reaches a device whose PE# is already high.
      - ``replay_clear_timeout.txt``
 
+The witness run ``model-pipeline-read-pass`` sets ``READ_ORDER_CHECK=true``,
+which makes a read issued ahead of an older read of its address an error. It
+must end in that error, and reaches it after 1,558 states, so the pipeline
+proof is known to include such passes. It shows a freedom rather than a fault,
+so no directed case is kept from it.
+
 
 Throughput
 ==========
@@ -1191,11 +1217,15 @@ The specification's floor is 97% of every device port's command slots at
 random addresses with reads and writes equally likely.
 
 The throughput model (``python3 -m model.qdrc_throughput``) runs one channel
-with half reads, uniform banks, both ports under the bank rule, the credit
-round trip, pools of 64 slots freed at window exit and a window of 24. Each
-figure below is the mean over 6 seeds of the lower port's busy share, measured
-over 150,000 cycles after 5,000 cycles of warm-up. The option ``--table``
-selects one table.
+with half reads, uniform banks, both ports under the bank rule, pools of 64
+slots and a window of 24. The top's credit and slot counters see each event in
+the cycle in which the design's do. A staging slot is counted free at P+28 and
+a reorder slot at P+30, 3 and 5 cycles after the access leaves the window, and
+client ready is the registered ready with its margin of three.
+``tests/test_throughput.py`` checks that a slot is taken again 29 cycles after
+its write's pick and 31 after its read's. Each figure below is the mean over
+6 seeds of the lower port's busy share, measured over 150,000 cycles after
+5,000 cycles of warm-up. The option ``--table`` selects one table.
 
 .. list-table:: Pick queue depth with type FIFOs of 32 (``--table depth``)
    :header-rows: 1
@@ -1208,38 +1238,38 @@ selects one table.
      - Bank idle (%)
      - Peak staging / reorder slots
    * - 8
-     - 96.86
+     - 96.69
      - 94.0
-     - 2.95
-     - 0.19
-     - 61 / 62
-   * - 12
-     - 97.14
-     - 95.5
-     - 2.66
+     - 3.10
      - 0.20
-     - 64 / 64
+     - 60 / 60
+   * - 12
+     - 96.98
+     - 95.5
+     - 2.81
+     - 0.20
+     - 64 / 63
    * - 16
-     - 97.40
+     - 97.27
      - 97.0
-     - 2.41
-     - 0.18
+     - 2.54
+     - 0.19
      - 64 / 64
    * - 20
-     - 97.59
+     - 97.48
      - 97.0
-     - 2.24
-     - 0.17
+     - 2.33
+     - 0.18
      - 64 / 64
    * - 24
-     - 97.63
+     - 97.54
      - 97.0
-     - 2.19
+     - 2.28
      - 0.17
      - 64 / 64
 
-At depth 16 a staging or reorder pool runs empty in 0.03% of the cycles, and
-at depth 8 neither pool reaches its 64 slots. The idle slots are almost all
+At depth 16 a staging or reorder pool holds ready low in 0.02% of the cycles,
+and at depth 8 neither pool reaches its 64 slots. The idle slots are almost all
 turns, at exactly 4 slots each.
 
 .. list-table:: Type FIFO depth with a pick queue of 16 (``--table fifo``)
@@ -1249,13 +1279,13 @@ turns, at exactly 4 slots each.
    * - ``FIFO_DEPTH``
      - Busy (%)
    * - 16
-     - 95.79
+     - 95.41
    * - 24
-     - 96.78
+     - 96.58
    * - 32
-     - 97.40
+     - 97.27
    * - 48
-     - 97.63
+     - 97.54
 
 .. list-table:: Single pick queue without type FIFOs (``--table single``)
    :header-rows: 1
@@ -1265,14 +1295,14 @@ turns, at exactly 4 slots each.
      - Busy (%)
      - Peak staging slots
    * - 8
-     - 71.38
-     - 28
+     - 63.18
+     - 26
    * - 16
-     - 90.42
-     - 36
+     - 87.08
+     - 35
    * - 24
-     - 94.41
-     - 44
+     - 93.40
+     - 42
 
 The write hold costs nothing measurable. With every address of the device in
 use a write almost never meets an older read of its address in the window. On
@@ -1289,20 +1319,20 @@ was still in the window, which the hold prevents.
      - Hazards
    * - 2,097,152
      - on
-     - 97.40
+     - 97.27
      - 0
    * - 2,097,152
      - off
-     - 97.40
+     - 97.27
      - 0
    * - 1,024
      - on
-     - 96.23
+     - 96.13
      - 0
    * - 1,024
      - off
-     - 96.24
-     - 717
+     - 96.14
+     - 722
 
 A testbench run is far shorter than the model's, and the share starts low
 while the FIFOs fill. The model therefore also measures the lowest of the 16
@@ -1318,36 +1348,38 @@ seeds.
      - Lowest port (%), per set of seeds
    * - 5,000
      - 0
-     - 96.86, 96.68, 96.76
+     - 96.68, 96.60, 96.70
    * - 5,000
      - 2,000
-     - 97.24, 97.24, 97.26
+     - 97.08, 97.14, 97.12
    * - 10,000
      - 0
-     - 97.08, 97.05, 97.07
+     - 96.93, 96.93, 96.93
    * - 20,000
      - 0
-     - 97.22, 97.22, 97.23
+     - 97.08, 97.10, 97.09
    * - 20,000
      - 2,000
-     - 97.36, 97.34, 97.33
+     - 97.19, 97.24, 97.22
 
 A measurement that starts at reset can therefore miss the floor although the
 design meets it. At depth 16 the workload run would have to let about 2,000
-cycles pass before it measures. At depth 8 the floor is 94% and the model's
-figure 96.86%, so the run warms up for 400 cycles and measures 4,000, which
-keeps all twelve runs near the bench's time budget.
+cycles pass before it measures, or measure for about 20,000 cycles from reset,
+because 10,000 cycles from reset give 96.93% for the lowest port. At depth 8
+the floor is 94% and the model's figure 96.69%, so the run warms up for 400
+cycles and measures 4,000, which keeps all twelve runs near the bench's time
+budget.
 
 ``QUEUE_DEPTH`` 8 and ``FIFO_DEPTH`` 32 are chosen. Depth 8 brings the
 partition nearest the estimate of 26,000 cells (see `Die and partition
 outline`_), and its floor of 94%
-leaves 2.86 points of margin in the model, against 0.40 at depth 16. The long
+leaves 2.69 points of margin in the model, against 0.27 at depth 16. The long
 runs of one type are built in the type FIFOs rather than in the pick queue, so
 the FIFO depth matters more than the queue depth. At a pick queue of 16, 32 is
 the smallest FIFO depth that meets the floor, and the steps down to 24 and 16
-cost 0.62 and then 0.99 points. The FIFO depth was not swept at a pick queue
+cost 0.69 and then 1.17 points. The FIFO depth was not swept at a pick queue
 of 8, so it stays at 32. With FIFOs of 32 at depth 8 the model's peak use of
-the 64-slot pools is 61 staging and 62 reorder slots, so the pools do not
+the 64-slot pools is 60 staging and 60 reorder slots, so the pools do not
 limit it.
 
 The workload run (``+test=workload``) saturates every client with uniformly
@@ -1367,11 +1399,11 @@ takes the lowest of 16 ports.
      - Run
    * - 8
      - 94.0
-     - 96.86
+     - 96.69
      - 96.55
      - ``bench-depth8``
    * - 16
      - 97.0
-     - 97.40
+     - 97.27
      - 97.1
      - ``bench-depth16``
