@@ -333,12 +333,20 @@ module qdrc_scheduler
     end
   end
 
-  // Arm the checks at the first reset
-  // From a random start the state holds any value until the reset reaches it, so
-  // the checks wait until the reset has been seen high.
-  logic checks_on;
-  initial checks_on = 1'b0;
-  always @(posedge clk) if (rst === 1'b1) checks_on <= 1'b1;
+  // Arm the checks after a whole reset
+  // From a random start the state holds any value, and the reset itself can
+  // pulse for a cycle or two before the real one arrives, which leaves the read
+  // clock domains behind. The checks therefore wait for 8 cycles of reset.
+  logic [3:0] reset_cycles;
+  logic       checks_on;
+  initial begin
+    reset_cycles = '0;
+    checks_on = 1'b0;
+  end
+  always @(posedge clk) begin
+    reset_cycles <= rst !== 1'b1 ? '0 : reset_cycles + {3'b0, !reset_cycles[3]};
+    if (reset_cycles[3]) checks_on <= 1'b1;
+  end
 
   // check the bank rule on every pick
   banks_apart: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0)
