@@ -24,6 +24,38 @@ foreach margin {eco_setup_margin eco_hold_margin} {
     set $margin 0
   }
 }
+# Ask for more hold at the pins that a level names
+# The clock's own hold uncertainty at these pins is raised to the level's
+# figure in every mode, so that repair pads their paths alone.
+if {[info exists eco_hold_pins]} {
+  set pins [get_pins $eco_hold_pins]
+  if {![llength $pins]} {
+    error "eco: no pin matches $eco_hold_pins"
+  }
+  foreach {mode file} [list func $sdc shift $shift_sdc] {
+    set_mode $mode
+    set_clock_uncertainty -hold $eco_pin_hold_uncertainty $pins
+  }
+  set_mode func
+  puts "eco: hold uncertainty $eco_pin_hold_uncertainty ps at [llength $pins] pins"
+}
+# Ask for more hold at the inputs that a level names
+# Each input's minimum delay is taken that far below the constraints' own, on
+# the same clock reference, in every mode, so that repair pads input paths alone.
+if {[info exists eco_input_hold_ports]} {
+  foreach {mode file} [list func $sdc shift $shift_sdc] {
+    set_mode $mode
+    dict for {clock patterns} $eco_input_hold_ports {
+      set ports [get_ports -filter "direction == input" $patterns]
+      if {![llength $ports]} {
+        error "eco: no input matches $patterns"
+      }
+      set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$eco_input_hold_margin}] $ports
+    }
+  }
+  set_mode func
+  puts "eco: inputs padded for $eco_input_hold_margin ps more hold"
+}
 set setup_miss [expr {[worst_slack -max] < $eco_setup_margin}]
 set hold_miss [expr {[worst_slack -min] < $eco_hold_margin}]
 set markers [routing_violations $reports/eco_drc_before.rpt]

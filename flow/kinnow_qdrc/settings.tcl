@@ -190,5 +190,20 @@ set route_layer_adjustment 0.25
 set eco_setup_margin 10
 set eco_hold_margin 2
 
+# The client write data reaches the staging SRAMs straight from the ports. In
+# flat timing across both levels the ports' reference, the mean of every
+# ck_core register, lies a few ps earlier at FF than the top's own, because
+# the partitions' registers arrive early there, and those paths missed hold by
+# up to 5.3 ps. Their SRAM clock pins ask for 10 ps more hold than the clock.
+set eco_hold_pins {g_client*.u_client_port.u_staging.u_macro/wclk}
+set eco_pin_hold_uncertainty 20
+
+# Client 7's other inputs missed hold by up to 2.0 ps in flat timing for the
+# same reason, so their paths are repaired for 5 ps more hold than the
+# constraints ask. The same margin on every input took 3,800 buffers and the
+# hold buffers over their share.
+set eco_input_hold_ports {ck_core {cl7_*}}
+set eco_input_hold_margin 5
+
 # Fill
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
