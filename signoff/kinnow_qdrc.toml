@@ -2,6 +2,10 @@
 include = "signoff/kinnow_qdrc.limits.toml"
 design = "designs/kinnow_qdrc.json"
 
+# aclk is ck_core divided by two outside, with its edges aligned at the pins,
+# and the paths between the two are timed as synchronous.
+related_clocks = [["aclk", "ck_core"]]
+
 # The partition's views. An early run before the partition is routed points
 # these at the views written from its placed database.
 [vars]
@@ -50,3 +54,22 @@ reason = "the registers are 32-bit words, so the byte offset is not decoded, and
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
 reason = "every register access succeeds, so both responses are always OKAY"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.meta"]
+reason = "the core reset is asynchronous at the pin and enters a two-flop synchronizer on ck_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+to = ["u_axi_reset_sync.meta"]
+reason = "the AXI4-Lite reset is asynchronous at the pin and enters a two-flop synchronizer on aclk"
+
+[[crossing]]
+scheme = "other"
+from = ["phy*_pe_n"]
+to = ["u_channel*.phy_pe_n"]
+reason = "PE# runs from its pin to the partition's pin, and the partition's own sign-off checks the two-flop synchronizer that it enters there"
