@@ -144,7 +144,7 @@
       "+test=reads +drift",
       "+test=writes",
       "+test=order",
-      "+test=streams",
+      "+test=streams +fence",
       "+test=parity +latency=14 +drift",
       "+test=parity +latency=10 +seed=2",
       "+test=fatal",

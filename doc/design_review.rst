@@ -256,7 +256,11 @@ specification. Its findings and their state:
      - The RTL clears the fence at the event of the recorded entry leaving,
        and it stays clear, so a reused position can't hold it. The
        specification now says so.
-     - Open: a directed case that reuses the recorded position.
+     - ``+test=streams +fence`` on channels 0, 1, 4 and 5: the recorded
+       position is taken again by a newer access to the same address, which
+       is itself fenced back, while the fenced head waits; order, read data,
+       progress within 1,200 cycles and the case's own conditions are checked
+       at the ports.
    * - Client ready is registered, so a request can be accepted in the cycle
        in which the stretched core reset first falls.
      - Minor
@@ -270,7 +274,9 @@ specification. Its findings and their state:
        type, which the specification said it never did.
      - Minor
      - The specification is corrected.
-     - Open: a directed fence case with the queue not full.
+     - ``+test=streams +fence`` on channels 2, 3, 6 and 7: a run access to
+       the waiting access's address is fenced on it and reaches its FIFO's
+       head while the pick queue has a free entry.
    * - The PHY contract does not say what a read returns when it reaches the
        device fewer than 6 cycles after a write to its address.
      - Minor

@@ -558,6 +558,7 @@ module kinnow_qdrc_tb;
   int          seed;
   int          forced_latency;
   bit          drift;
+  bit          fence_after;
   longint      watchdog_cycles;
   real         rclk_phase [2];
   bit          clocks_configured;
@@ -1062,6 +1063,250 @@ module kinnow_qdrc_tb;
     sweep(6);
   endtask
 
+  // Follow each fence case at its subject's client port and PHY port
+  always @(posedge ck_core) begin
+    logic [20:0] intended;
+    bit waiting;
+    for (int p = 0; p < CLIENTS; p++) begin
+      if (!fence_armed[p])
+        continue;
+
+      // record the accesses taken
+      if (req_valid[p] && req_ready[p]) begin
+        if (req_addr[p] == fence_addr[p]) begin
+          if (fence_taken[p] < fence_count[p])
+            fence_accepted[p][fence_taken[p]] = cycle;
+          fence_taken[p]++;
+        end else if (req_write[p] == fence_run_write[p] && fence_taken[p] < 2) begin
+          fence_ahead_addr[p] = req_addr[p];
+          fence_ahead_sent[p] = -1;
+        end
+        if (req_write[p] == fence_run_write[p])
+          run_taken[p]++;
+      end
+
+      // record the commands issued
+      if (phy_ld[p] && !(p % 2 == 0 && phy_cfg[p / 2])) begin
+        intended = phy_ainv[p] ? ~phy_addr[p] : phy_addr[p];
+        waiting = fence_taken[p] > 0 && fence_seen[p] < fence_count[p];
+        if (waiting && fence_last_sent[p] >= 0 && cycle - fence_last_sent[p] > fence_gap[p])
+          fence_gap[p] = int'(cycle - fence_last_sent[p]);
+        fence_last_sent[p] = cycle;
+        if (intended == fence_addr[p]) begin
+          if (fence_seen[p] < fence_count[p]) begin
+            fence_issued[p][fence_seen[p]] = cycle;
+            fence_sent_write[p][fence_seen[p]] = phy_write[p];
+          end
+          fence_seen[p]++;
+        end else if (intended == fence_ahead_addr[p] && phy_write[p] == fence_run_write[p]) begin
+          fence_ahead_sent[p] = cycle;
+        end
+        if (phy_write[p] == fence_run_write[p])
+          run_sent[p]++;
+      end
+
+      if (run_taken_at[p].size() == 0)
+        fence_start[p] = cycle;
+      run_taken_at[p].push_back(run_taken[p]);
+      run_sent_at[p].push_back(run_sent[p]);
+    end
+  end
+
+  // Accesses of the run taken at the client, or issued at the PHY, up to a cycle
+  function automatic int run_count(int client, bit sent, longint at);
+    longint index;
+    index = at - fence_start[client];
+    if (index < 0)
+      return 0;
+    if (index >= run_taken_at[client].size())
+      index = run_taken_at[client].size() - 1;
+    return sent ? run_sent_at[client][index] : run_taken_at[client][index];
+  endfunction
+
+  // Queue one fence case on a subject client. Every access of the run goes to its own address on one bank,
+  // so no run entry depends on another or is fenced, and the one address of the case is used by nothing else.
+  //   reuse: run X, other type Y, then 31 run accesses and a run access X' to X. Y records X's position in the
+  //          run's FIFO, and X' is the 32nd run access after X, so it takes that position after X has left.
+  //   acting: Y waits in its FIFO while the run goes on, then a run access X to Y's address is fenced on Y
+  //          and reaches the head of the run's FIFO while Y still waits.
+  function automatic void fence_case(int client, bit reuse, bit run_write, logic [2:0] bank);
+    logic [20:0] addr;
+    int filler;
+    addr = pool_base[client] | 21'({9'h1FF, bank});
+    fence_armed[client] = 1;
+    fence_reuse[client] = reuse;
+    fence_run_write[client] = run_write;
+    fence_addr[client] = addr;
+    fence_count[client] = reuse ? 3 : 2;
+    fence_taken[client] = 0;
+    fence_seen[client] = 0;
+    fence_ahead_addr[client] = addr;
+    fence_ahead_sent[client] = -1;
+    fence_last_sent[client] = -1;
+    fence_gap[client] = 0;
+    run_taken[client] = 0;
+    run_sent[client] = 0;
+    run_taken_at[client].delete();
+    run_sent_at[client].delete();
+    for (int i = 0; i < 3; i++) begin
+      fence_accepted[client][i] = -1;
+      fence_issued[client][i] = -1;
+    end
+
+    filler = 0;
+    repeat (64)
+      push_access(client, run_write, pool_base[client] | 21'({9'(filler++), bank}), random_data());
+    if (reuse) begin
+      fence_write[client] = '{run_write, !run_write, run_write};
+      push_access(client, run_write, addr, random_data());
+      push_access(client, !run_write, addr, random_data());
+      repeat (FIFO_DEPTH - 1)
+        push_access(client, run_write, pool_base[client] | 21'({9'(filler++), bank}), random_data());
+      push_access(client, run_write, addr, random_data());
+    end else begin
+      fence_write[client] = '{!run_write, run_write, run_write};
+      push_access(client, !run_write, addr, random_data());
+      repeat (4)
+        push_access(client, run_write, pool_base[client] | 21'({9'(filler++), bank}), random_data());
+      push_access(client, run_write, addr, random_data());
+    end
+    repeat (96)
+      push_access(client, run_write, pool_base[client] | 21'({9'(filler++), bank}), random_data());
+  endfunction
+
+  // Judge one fence case from what its client and PHY ports showed
+  function automatic void fence_verdict(int client);
+    string where;
+    string kind;
+    string other;
+    string order;
+    string wanted;
+    int lone;
+    int least;
+    int backlog;
+    longint pushed_by;
+    bit reached;
+    where = $sformatf("channel %0d port %s", client / 2, client % 2 ? "b" : "a");
+    kind = "read";
+    other = "write";
+    if (fence_run_write[client]) begin
+      kind = "write";
+      other = "read";
+    end
+
+    if (fence_taken[client] != fence_count[client] || fence_seen[client] != fence_count[client]) begin
+      report_error($sformatf("%s: %0d of %0d accesses to %h taken and %0d issued, so the fence case never finished",
+                             where, fence_taken[client], fence_count[client], fence_addr[client], fence_seen[client]));
+      return;
+    end
+
+    // order of the accesses to the address, requested and issued
+    order = "";
+    wanted = "";
+    for (int i = 0; i < fence_count[client]; i++) begin
+      order = {order, fence_sent_write[client][i] ? "W" : "R"};
+      wanted = {wanted, fence_write[client][i] ? "W" : "R"};
+    end
+    if (order != wanted)
+      report_error($sformatf("%s: accesses to %h issued as %s, requested as %s", where, fence_addr[client], order,
+                             wanted));
+
+    // Run entries are always ready, so the port picks in each cycle in which it has priority apart from a turn.
+    // A longer pause while a fenced access waits means the fence stopped the port.
+    if (fence_gap[client] > WINDOW)
+      report_error($sformatf("%s: no command for %0d cycles while an access to %h waited", where, fence_gap[client],
+                             fence_addr[client]));
+
+    // The access of the other type stays in its FIFO while the run's FIFO holds a movable head, the port keeps
+    // the run's direction and the age limit has not turned it. A run FIFO that holds at least two entries is
+    // shown by the run's accesses taken 6 cycles earlier, less those issued 4 cycles later, less a full queue.
+    lone = fence_reuse[client] ? 1 : 0;
+    pushed_by = fence_accepted[client][fence_count[client] - 1] + 6;
+    least = 1 << 30;
+    for (longint t = fence_accepted[client][lone] + 1; t <= pushed_by; t++) begin
+      backlog = run_count(client, 0, t - 6) - run_count(client, 1, t + 4) - QUEUE_DEPTH;
+      if (backlog < least)
+        least = backlog;
+    end
+    reached = least >= 2;
+    if (fence_reuse[client]) begin
+      reached &= pushed_by < fence_accepted[client][1] + STARVE_LIMIT;
+      reached &= run_count(client, 0, fence_accepted[client][2]) - run_count(client, 0, fence_accepted[client][0])
+                 == FIFO_DEPTH;
+    end else begin
+      reached &= fence_ahead_sent[client] >= 0 && fence_ahead_sent[client] < fence_accepted[client][0] + STARVE_LIMIT;
+    end
+    if (!reached)
+      report_error($sformatf("%s: the fence case was not reached (run FIFO held at least %0d, %s)", where, least,
+                             fence_reuse[client]
+                               ? $sformatf("position reused %0d cycles after the fenced access was taken",
+                                           pushed_by - fence_accepted[client][1])
+                               : $sformatf("run entry ahead of the fenced access issued %0d cycles after the other type was taken",
+                                           fence_ahead_sent[client] - fence_accepted[client][0])));
+
+    if (fence_reuse[client])
+      note($sformatf("%s: %s run, %s to %h fenced on the %s at its FIFO position, which left and was taken again %0d cycles later by a %s to the same address; issued %s at %0d, %0d, %0d; run FIFO held at least %0d; longest pause %0d",
+                     where, kind, other, fence_addr[client], kind, pushed_by - 6 - fence_accepted[client][1], kind,
+                     order, fence_issued[client][0] - fence_start[client], fence_issued[client][1] - fence_start[client],
+                     fence_issued[client][2] - fence_start[client], least, fence_gap[client]));
+    else
+      note($sformatf("%s: %s run, %s to %h fenced on the waiting %s and at its FIFO head %0d cycles after that %s was taken; issued %s at %0d, %0d; run FIFO held at least %0d; longest pause %0d",
+                     where, kind, kind, fence_addr[client], other, fence_ahead_sent[client] - fence_accepted[client][0],
+                     other, order, fence_issued[client][0] - fence_start[client],
+                     fence_issued[client][1] - fence_start[client], least, fence_gap[client]));
+  endfunction
+
+  // One subject port on each device runs a long run of one type on one bank while the other port streams the
+  // other type on that bank, so the subject gets about half the slots and its run builds up in its FIFO. Each
+  // subject has one same-address case of both types in its run.
+  task automatic test_fence();
+    localparam int FENCE_BOUND = 1200;
+    int subject;
+    int partner;
+    int scenario;
+    bit run_write;
+    bit done;
+    logic [2:0] bank;
+    longint start;
+    note("fence cases: one port of each device runs one type on one bank against the other port");
+    note("channels 0 and 4: read fenced in a write run and its position reused; 1 and 5: write fenced in a read run and its position reused");
+    note("channels 2 and 6: read fenced in a read run on a waiting write; 3 and 7: write fenced in a write run on a waiting read");
+    for (int c = 0; c < CHANNELS; c++) begin
+      subject = 2 * c + (c < 4 ? 0 : 1);
+      partner = subject ^ 1;
+      scenario = c % 4;
+      run_write = scenario == 0 || scenario == 3;
+      bank = 3'(random_below(8));
+      for (int k = 0; k < 320; k++)
+        push_access(partner, !run_write, pool_base[partner] | 21'({9'(k), bank}), random_data());
+      fence_case(subject, scenario < 2, run_write, bank);
+    end
+
+    // Wait for every case, bounded so that a fence that never clears fails here
+    start = cycle;
+    do begin
+      wait_cycles(10);
+      done = 1;
+      for (int p = 0; p < CLIENTS; p++)
+        if (fence_armed[p] && fence_seen[p] < fence_count[p])
+          done = 0;
+    end while (!done && cycle - start < FENCE_BOUND);
+    for (int p = 0; p < CLIENTS; p++)
+      if (fence_armed[p] && fence_seen[p] < fence_count[p])
+        report_error($sformatf("channel %0d port %s: %0d of %0d accesses to %h issued %0d cycles into the fence case, so a fence never cleared",
+                               p / 2, p % 2 ? "b" : "a", fence_seen[p], fence_count[p], fence_addr[p], cycle - start));
+    note($sformatf("fence cases issued after %0d cycles", cycle - start));
+    drain(3000);
+    for (int p = 0; p < CLIENTS; p++) begin
+      if (fence_armed[p]) begin
+        fence_verdict(p);
+        fence_armed[p] = 0;
+        push_access(p, 0, fence_addr[p], '0);
+      end
+    end
+    drain(1000);
+  endtask
+
   // Parity errors: single ones, a second during the replay, and a read then write of one address
   task automatic test_parity();
     logic [20:0] watched;
@@ -1526,6 +1771,7 @@ module kinnow_qdrc_tb;
     if (!$value$plusargs("latency=%d", forced_latency))
       forced_latency = 0;
     drift = $test$plusargs("drift");
+    fence_after = $test$plusargs("fence");
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     seed_random(seed);
@@ -1549,6 +1795,7 @@ module kinnow_qdrc_tb;
       timed_latency[p] = -1;
       busy[p] = 0;
       first_taken[p] = 0;
+      fence_armed[p] = 0;
     end
     for (int c = 0; c < CHANNELS; c++) begin
       return_latency[c] = forced_latency != 0 ? forced_latency : 10 + (c + seed) % 5;
@@ -1596,6 +1843,7 @@ module kinnow_qdrc_tb;
       "writes":       test_writes();
       "order":        test_order();
       "streams":      test_streams();
+      "fence":        test_fence();
       "parity":       test_parity();
       "fatal":        test_fatal();
       "ecc":          test_ecc();
@@ -1604,6 +1852,8 @@ module kinnow_qdrc_tb;
       "backpressure": test_backpressure();
       default:        report_error($sformatf("no test named %s", test_name));
     endcase
+    if (fence_after && test_name != "fence")
+      test_fence();
     finish_run();
   end
 

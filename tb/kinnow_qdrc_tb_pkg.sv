@@ -120,6 +120,29 @@ package kinnow_qdrc_tb_pkg;
   bit     measuring;
   longint busy [CLIENTS];
 
+  // Fence cases: the accesses to one address of a subject port, in request order and in PHY order, and the
+  // accesses of the port's long run, counted once a cycle at the client and at the PHY
+  bit          fence_armed      [CLIENTS];
+  bit          fence_reuse      [CLIENTS];
+  bit          fence_run_write  [CLIENTS];
+  logic [20:0] fence_addr       [CLIENTS];
+  int          fence_count      [CLIENTS];
+  bit          fence_write      [CLIENTS][3];
+  longint      fence_accepted   [CLIENTS][3];
+  longint      fence_issued     [CLIENTS][3];
+  bit          fence_sent_write [CLIENTS][3];
+  int          fence_taken      [CLIENTS];
+  int          fence_seen       [CLIENTS];
+  logic [20:0] fence_ahead_addr [CLIENTS];
+  longint      fence_ahead_sent [CLIENTS];
+  longint      fence_start      [CLIENTS];
+  longint      fence_last_sent  [CLIENTS];
+  int          fence_gap        [CLIENTS];
+  int          run_taken        [CLIENTS];
+  int          run_sent         [CLIENTS];
+  int          run_taken_at     [CLIENTS][$];
+  int          run_sent_at      [CLIENTS][$];
+
   // progress and errors
   function automatic void note(string text);
     $display("[%0d] %s", cycle, text);
