@@ -67,6 +67,10 @@ foreach scene $scenes {
     -fields {slew cap input_pins fanout} -digits 1 > $reports/setup_$scene.txt
   report_checks -scene $scene -path_delay min -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $reports/hold_$scene.txt
+  report_checks -scene $scene -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \
+    -format end -digits 1 > $reports/setup_misses_$scene.txt
+  report_checks -scene $scene -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \
+    -format end -digits 1 > $reports/hold_misses_$scene.txt
 }
 
 # Report the paths between the levels
