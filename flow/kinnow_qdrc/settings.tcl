@@ -198,11 +198,11 @@ set eco_hold_margin 2
 set eco_hold_pins {g_client*.u_client_port.u_staging.u_macro/wclk}
 set eco_pin_hold_uncertainty 20
 
-# Client 7's other inputs missed hold by up to 2.0 ps in flat timing for the
-# same reason, so their paths are repaired for 5 ps more hold than the
-# constraints ask. The same margin on every input took 3,800 buffers and the
-# hold buffers over their share.
-set eco_input_hold_ports {ck_core {cl7_*}}
+# The inputs of clients 5 to 7 missed hold by up to 2.0 ps in flat timing
+# for the same reason, so their paths are repaired for 5 ps more hold than
+# the constraints ask. The same margin on every input took 3,800 buffers and
+# the hold buffers over their share.
+set eco_input_hold_ports {ck_core {cl5_* cl6_* cl7_*}}
 set eco_input_hold_margin 5
 
 # Fill
