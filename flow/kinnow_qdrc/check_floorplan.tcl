@@ -1,12 +1,13 @@
 # kinnow_qdrc floorplan check
 
-set kit $::env(FLOW_HOME)/platforms/asap7
-read_lef $kit/lef/asap7_tech_1x_201209.lef
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
-  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $kit/lef/fakeregfile_64x64.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
 source flow/kinnow_qdrc/settings.tcl
+read_lef $partition_lef
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

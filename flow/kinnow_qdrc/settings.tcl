@@ -142,6 +142,19 @@ set sram_clock_levels 3
 set sram_clock_reach 1.5
 set read_clock_ports phy*_rclk
 
+# Skew groups
+# The SRAMs form the top's one scheduled group, clocked early by the tree
+# above, with its planned offset from the mean of the top's registers at SS
+# and FF (ps). The flow builds the offset itself, and the project's clock
+# check holds it to this plan.
+set skew_groups {
+  sram {
+    clock ck_core
+    registers {g_client*.u_client_port.u_staging.u_macro g_client*.u_client_port.u_reorder.u_macro}
+    plan {ss -65 ff -40}
+  }
+}
+
 # Insertion and skew limits (ps) of the top's own registers at SS
 set clock_limits {
   ck_core {insertion 600 skew 100}

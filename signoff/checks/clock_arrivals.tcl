@@ -25,7 +25,8 @@ if {![info exists skew_groups]} {
 
 # Write every clock pin's arrival at every corner
 # A line holds the corner, the clock, the sink's kind, its skew group, the
-# instance and the arrival in ps, midway between early and late. The SRAMs'
+# instance and the arrival in ps, midway between early and late. A line of the
+# kind "plan" gives a group's planned offset in place of an arrival. The SRAMs'
 # clock pins are not registers to the timer, so they are listed by name, and
 # partitions by their clock pins, since their own registers lie inside them.
 set out [open $::env(CHECK_ARRIVALS) w]
@@ -51,12 +52,17 @@ foreach scene [scene_names] {
     foreach inst [get_cells -quiet -filter "ref_name == $sram" *] {
       set name [get_full_name $inst]
       foreach pin $sram_clock_pins {
-        puts $out [format "%s ck_core macro base %s/%s %.2f" $scene $name $pin \
+        puts $out [format "%s ck_core macro %s %s/%s %.2f" $scene [skew_group $name ck_core $skew_groups] $name $pin \
           [clock_arrival [get_pins $name/$pin] ck_core $scene]]
         incr count
       }
     }
     puts "arrivals: $scene: $count SRAM clock pins"
+  }
+  dict for {group spec} $skew_groups {
+    if {[dict exists $spec plan $scene]} {
+      puts $out [format "%s %s plan %s - %s" $scene [dict get $spec clock] $group [dict get $spec plan $scene]]
+    }
   }
   foreach inst $partitions {
     set name [get_full_name $inst]

@@ -92,7 +92,7 @@ def offsets(level, stage, given):
 def values(table, scene, clock, kind=None, group=None):
     """List one clock's arrivals at one corner, by the sink's kind and skew group."""
     return [value for found_kind, found_group, _, value in table.get((scene, clock), [])
-            if kind in (None, found_kind) and group in (None, found_group)]
+            if (found_kind == kind or (kind is None and found_kind != "plan")) and group in (None, found_group)]
 
 
 def judge_top(scene, inner, outer):
@@ -123,6 +123,22 @@ def judge_top(scene, inner, outer):
         misses.append(f"ck_core insertion at {scene} {latest:.1f} ps")
     if skew > CORE_SKEW:
         misses.append(f"ck_core skew outside groups at {scene} {skew:.1f} ps")
+
+    # Hold the top's own groups to their plan
+    # An offset is the mean arrival of a group's SRAM clock pins, or of its
+    # registers, less the mean arrival of the top's other registers.
+    reference = values(outer, scene, "ck_core", "register", "base")
+    for group in sorted({found_group for kind, found_group, _, _ in outer.get((scene, "ck_core"), []) if kind == "plan"}):
+        planned = values(outer, scene, "ck_core", "plan", group)[0]
+        found = values(outer, scene, "ck_core", "macro", group) or values(outer, scene, "ck_core", "register", group)
+        if not found or not reference:
+            misses.append(f"the top's group {group} or its reference has no clock pins at {scene}")
+            continue
+        offset = sum(found) / len(found) - sum(reference) / len(reference)
+        say(f"{scene}: top group {group}, {len(found)} clock pins, offset {offset:.1f} ps (plan {planned:g})")
+        figures.append(f"top {group} offset at {scene} {offset:.1f} ps (plan {planned:g})")
+        if abs(offset - planned) > OFFSET_TOLERANCE or abs(offset) > OFFSET_LIMIT:
+            misses.append(f"top {group} offset at {scene} is {offset:.1f} ps against a plan of {planned:g} ps")
 
     # Judge each read clock, from the top's pin to the partition's registers
     read_latest = 0.0
