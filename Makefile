@@ -204,7 +204,7 @@ signoff:
 
 .PHONY: all test ci
 
-all: place-channel place-top
+all: channel top
 
 test:
 	python3 -m pytest -q tests

@@ -211,11 +211,19 @@ set eco_hold_margin 2
 set eco_hold_pins {g_client*.u_client_port.u_staging.u_macro/wclk}
 set eco_pin_hold_uncertainty 20
 
-# The inputs of clients 5 to 7 missed hold by up to 2.0 ps in flat timing
-# for the same reason, so their paths are repaired for 5 ps more hold than
-# the constraints ask. The same margin on every input took 3,800 buffers and
-# the hold buffers over their share.
-set eco_input_hold_ports {ck_core {cl5_* cl6_* cl7_*}}
+# The other inputs of clients 5 to 7 missed hold by up to 2.0 ps in flat
+# timing for the same reason, so their paths are repaired for 5 ps more hold
+# than the constraints ask. Their write data keeps the SRAM pins' margin
+# alone: with both, setup into the staging SRAMs fell to 2.4 ps at SS. The
+# same margin on every input took 3,800 buffers and the hold buffers over
+# their share.
+set eco_input_hold_ports {
+  ck_core {
+    cl5_req_valid cl5_req_write cl5_req_addr* cl5_req_tag* cl5_rsp_ready
+    cl6_req_valid cl6_req_write cl6_req_addr* cl6_req_tag* cl6_rsp_ready
+    cl7_req_valid cl7_req_write cl7_req_addr* cl7_req_tag* cl7_rsp_ready
+  }
+}
 set eco_input_hold_margin 5
 
 # Fill
