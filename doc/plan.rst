@@ -84,6 +84,10 @@ in the package and both levels follow.
      - 256
      - Scan chains at the top, the partitions' included
 
+The RTL of both levels is frozen at commit ``57094e5``, with the parameters
+above. After it, an RTL change needs a reason from a report, a review or a
+failing test, written in its commit message and in a run record in ``runs/``.
+
 
 Normal operation
 ================
@@ -862,26 +866,25 @@ without the 4%, gave 80.028 x 138.510 um and 60% after placement, and at depth
      - 6,147.5 um2
      - ``placement-depth8``
    * - Core
-     - 77.868 x 136.350 um
-     - ``placement-depth8``
+     - 79.380 x 139.050 um
+     - ``channel-resized``
    * - Partition (die)
-     - 80.028 x 138.510 um
-     - ``placement-depth8``
-   * - Placed cells
-     - 32,136
-     - ``placement-depth8``
-   * - Utilization after placement
-     - 60%
-     - ``placement-depth8``
+     - 81.540 x 141.210 um
+     - ``channel-resized``
+   * - Utilization after placement, after routing
+     - 58%, 60.9%
+     - ``channel-resized``
 
 With the partition's width W and height H, the die is 8W + 7 x 12 + 20 um
 wide, which leaves 10 um at each end, and about H + 93 um high (the strips,
-gap and band below). For W = 80.028 and H = 138.510 this gives about
-744 x 232 um. The flow then places the partitions at a pitch that is a
+gap and band below). For W = 81.540 and H = 141.210 this gives about
+756 x 234 um. The flow then places the partitions at a pitch that is a
 multiple of 0.432 um, the least common multiple of the M5 pitch and the site
-width, so the channels are 11.988 um and the ends 10.368 um. It also rounds each region up to whole
-rows and puts a 1.08 um margin around the SRAM row, so the die is
-744.876 x 235.440 um, 3.16:1 (run ``placement-depth8``).
+width, so the channels are 11.772 um and the ends 10.368 um. It puts the
+partitions on a multiple of 2.16 um in y, so that their west pins lie on the
+top's M4 tracks, rounds each region up to whole rows and puts a 1.08 um margin
+around the SRAM row, so the die is 755.460 x 237.600 um, 3.18:1 (run
+``top-routed``).
 
 The regions are stacked from the south edge as follows.
 
@@ -895,20 +898,20 @@ The regions are stacked from the south edge as follows.
      - Content
    * - South strip
      - 4
-     - 0 to 4.05
+     - 0 to 4.32
      - PHY pins on M5, each under its partition's own pin
    * - Partitions
      - H
-     - 4.05 to 142.56
+     - 4.32 to 145.53
      - ``u_channel0`` (west) to ``u_channel7`` (east), orientation R0, port a
        logic in the west half and port b in the east half
    * - Gap
      - 34
-     - 142.56 to 176.58
+     - 145.53 to 179.55
      - The top's registers facing each partition, wires on M7 and M6
    * - SRAM band
      - 28
-     - 176.58 to 208.44
+     - 179.55 to 210.60
      - One macro high, with its margins. Each channel's slice holds staging a
        (MY), port a logic, reorder a (R0), then the same for port b, with the
        SRAM pins facing their port logic. The AXI4-Lite engine and register
@@ -916,14 +919,15 @@ The regions are stacked from the south edge as follows.
        log.
    * - North strip
      - 27
-     - 208.44 to 235.44
+     - 210.60 to 237.60
      - Client ingress and response registers, client pins on the north edge
        above their channel
 
 ``ck_core`` and ``core_rst_n`` enter at the south edge centre, in the channel
 between ``u_channel3`` and ``u_channel4``. ``aclk``, ``aresetn`` and the
 AXI4-Lite pins are on the east edge, and the scan pins, ``scan_en`` and
-``test_mode`` on the west edge. A partition has its PHY pins on the south edge
+``test_mode`` on the west edge above the row of partitions, so that the wires
+to the partitions' scan pins run in the gap and down the channels. A partition has its PHY pins on the south edge
 and its top-side pins on the north edge, on M5, with ``ck_core`` at the north
 edge centre. Its scan pins, ``scan_en`` and ``test_mode`` are on its west edge,
 on M4.
@@ -941,25 +945,25 @@ depth 8.
      - Tracks
    * - Top north (16 clients x 168)
      - 2,688
-     - 744.876 / 0.048 = 15,518 on M5
+     - 755.460 / 0.048 = 15,738 on M5
    * - Top south (8 channels x 360, clock, reset)
      - 2,882
-     - 15,518 on M5
+     - 15,738 on M5
    * - Top east (AXI4-Lite, ``aclk``, ``aresetn``)
      - 114
-     - 235.440 / 0.048 = 4,905 on M4
+     - 237.600 / 0.048 = 4,950 on M4
    * - Top west (2 x 256 scan, ``scan_en``, ``test_mode``)
      - 514
-     - 4,905 on M4
+     - 4,950 on M4
    * - Partition south (PHY)
      - 360
-     - 80.028 / 0.048 = 1,667 on M5
+     - 81.540 / 0.048 = 1,698 on M5
    * - Partition north (top side, clock, reset)
      - 416
-     - 1,667 on M5
+     - 1,698 on M5
    * - Partition west (2 x 28 scan, ``scan_en``, ``test_mode``)
      - 58
-     - 138.510 / 0.048 = 2,885 on M4
+     - 141.210 / 0.048 = 2,941 on M4
 
 Layers and M7 tracks
 --------------------

@@ -102,8 +102,8 @@ report asks for it.
 Measured after routing
 ======================
 
-The tables below come from run ``channel-routed-depth8`` (``QUEUE_DEPTH`` 8,
-34,583 cells), recorded in ``runs/``. ``flow/report_skew.tcl`` (``make
+The tables below come from run ``channel-resized`` (``QUEUE_DEPTH`` 8,
+34,734 cells), recorded in ``runs/``. ``flow/report_skew.tcl`` (``make
 skew-report-channel``) wrote them from the routed database ``final.odb`` with
 the parasitics that the final stage extracted, in one session at SS and FF.
 The script fails when an offset lies more than 20 ps from its plan or above
@@ -126,14 +126,14 @@ clock 350 ps.
      - SS
      - 76
      - 40
-     - 42.4
-     - 217 to 237
+     - 39.9
+     - 212 to 227
    * - Issue
      - FF
      - 76
      - 20
-     - 23.1
-     - 129 to 140
+     - 21.9
+     - 126 to 136
 
 .. list-table:: Clock arrivals outside the groups after routing
    :header-rows: 1
@@ -147,43 +147,90 @@ clock 350 ps.
    * - ``ck_core``
      - SS
      - 9639
-     - 186.4
-     - 237.3
-     - 13.1
+     - 181.6
+     - 227.4
+     - 20.8
    * - ``phy_a_rclk``
      - SS
      - 618
-     - 99.6
-     - 101.2
-     - 3.8
+     - 98.5
+     - 100.9
+     - 3.9
    * - ``phy_b_rclk``
      - SS
      - 618
-     - 98.2
-     - 99.4
-     - 2.8
+     - 99.1
+     - 101.5
+     - 3.7
    * - ``ck_core``
      - FF
      - 9639
-     - 112.7
-     - 140.4
-     - 10.6
+     - 109.0
+     - 135.5
+     - 18.0
    * - ``phy_a_rclk``
      - FF
      - 618
-     - 59.2
-     - 61.3
-     - 4.5
+     - 58.9
+     - 60.1
+     - 2.7
    * - ``phy_b_rclk``
      - FF
      - 618
-     - 58.3
-     - 59.5
-     - 3.1
+     - 58.9
+     - 60.5
+     - 3.3
 
 The latest ``ck_core`` arrival is that of the issue group. Every figure is an
 estimate of the flow's own extraction. Sign-off extracts afresh and times
 each corner in a session of its own.
+
+
+Top level
+=========
+
+The top balances its ``ck_core`` tree to its own registers and then sets three
+things apart from it. The figures are the flow's estimates after the tree
+(stage ``9_skew``, run ``top-routed``), as the difference of each mean arrival
+from the mean of the top's 13,549 ``ck_core`` registers, which is 489.0 ps at
+SS and 317.2 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 12 40
+
+   * - Group
+     - Plan (ps)
+     - SS (ps)
+     - FF (ps)
+     - Reason
+   * - The 32 SRAMs' clock pins
+     - -65 SS, -40 FF
+     - -69.1
+     - -40.1
+     - Each SRAM takes its clock from the register tree three levels above the
+       leaves, so that it is clocked ahead of the registers that write it,
+       whose paths into it need 50 ps of hold at every corner.
+   * - The partitions' registers
+     - 0
+     - -9.1 to +7.2
+     - -10.6 to -1.3
+     - Buffers in front of each partition's clock pin bring the mean arrival
+       of its registers (the pin's arrival plus the partition's own mean
+       insertion, 181.6 ps at SS and 109.0 ps at FF) to that of the top's
+       registers, within 10 ps at SS.
+   * - aclk registers against their ck_core crossing registers
+     - 0
+     - +4.3
+     - -33.8
+     - A chain of 16 LVT buffers in front of the aclk tree delays it to the
+       mean arrival of the 86 ck_core registers that it exchanges data with,
+       within 15 ps at SS. The chain and the ck_core tree scale differently
+       from SS to FF.
+
+The SRAMs' early clock is not a skew group of the partition's kind. The
+project's clock check (``make check-clock-targets``) measures the spread of
+the SRAM pins with the rest of ``ck_core`` and reports it.
 
 
 Sign-off
