@@ -24,6 +24,14 @@ foreach margin {eco_setup_margin eco_hold_margin} {
     set $margin 0
   }
 }
+# Free the level's hold cells
+# A delay cell gives more hold per area than the buffers that the kit leaves
+# free, so the ECO can pad many ends within the level's share of hold buffers.
+if {[info exists eco_hold_cells]} {
+  unset_dont_use $eco_hold_cells
+  puts "eco: hold repair may use $eco_hold_cells"
+}
+
 # Ask for more hold at the pins that a level names
 # The clock's own hold uncertainty at these pins is raised to the level's
 # figure in every mode, so that repair pads their paths alone.
@@ -76,7 +84,7 @@ if {$setup_miss || $hold_miss} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {$hold_miss} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
   }
   set locked {}
   foreach inst [$block getInsts] {

@@ -26,8 +26,8 @@ proc clock_network_cells {} {
 }
 
 # Write a stage's timing, area, hold buffer and threshold figures
-# Hold buffers are the buffers that hold repair named hold*. Cell area counts
-# the logic cells alone, without taps and fill.
+# Hold buffers are the buffers and delay cells that hold repair named hold*.
+# Cell area counts the logic cells alone, without taps and fill.
 proc report_stage {stage} {
   global hold_buffer_limit slvt_limit
   set reports $::env(FLOW_BUILD)/reports
@@ -56,7 +56,7 @@ proc report_stage {stage} {
       set vt other
     }
     incr count($vt)
-    if {[string match hold* [$inst getName]] && [string match BUF* [$master getName]]} {
+    if {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} [$master getName]]} {
       incr hold_count
       set hold_area [expr {$hold_area + $cell_area}]
     }

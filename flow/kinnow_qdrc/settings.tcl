@@ -199,7 +199,9 @@ set route_layer_adjustment 0.25
 # Engineering change
 # The routed top is repaired where setup is within 10 ps, because sign-off read
 # the top's worst setup 3.4 ps below the flow's, and hold where it is within
-# 2 ps, for the difference between the flow's repair and flat timing.
+# 2 ps, for the difference between the flow's repair and flat timing. Hold
+# repair keeps the same 10 ps of setup: with the delay cells and nothing kept,
+# it took the write flag's path into a staging SRAM to 2.9 ps at SS.
 set eco_setup_margin 10
 set eco_hold_margin 2
 
@@ -211,19 +213,18 @@ set eco_hold_margin 2
 set eco_hold_pins {g_client*.u_client_port.u_staging.u_macro/wclk}
 set eco_pin_hold_uncertainty 20
 
-# The other inputs of clients 5 to 7 missed hold by up to 2.0 ps in flat
-# timing for the same reason, so their paths are repaired for 5 ps more hold
-# than the constraints ask. Their write data keeps the SRAM pins' margin
-# alone: with both, setup into the staging SRAMs fell to 2.4 ps at SS. The
-# same margin on every input took 3,800 buffers and the hold buffers over
+# The clients' other inputs missed hold by up to 2.0 ps in flat timing for
+# the same reason, and sign-off, which takes each corner's reference alone,
+# read them down to -0.8 ps at FF. Their paths are therefore repaired for
+# 5 ps more hold than the constraints ask. The write data and the write
+# flag, which also reach the staging SRAMs, keep the SRAM pins' margin alone:
+# with both, setup into those SRAMs fell to 2.4 and 3.5 ps at SS. The ECO may use the kit's delay cells for this, since the same margin
+# on every input with buffers alone took 3,800 cells and the hold buffers over
 # their share.
 set eco_input_hold_ports {
-  ck_core {
-    cl5_req_valid cl5_req_write cl5_req_addr* cl5_req_tag* cl5_rsp_ready
-    cl6_req_valid cl6_req_write cl6_req_addr* cl6_req_tag* cl6_rsp_ready
-    cl7_req_valid cl7_req_write cl7_req_addr* cl7_req_tag* cl7_rsp_ready
-  }
+  ck_core {cl*_req_valid cl*_req_addr* cl*_req_tag* cl*_rsp_ready}
 }
+set eco_hold_cells {HB*xp67_ASAP7_75t_*}
 set eco_input_hold_margin 5
 
 # Fill
