@@ -287,9 +287,11 @@ specification. Its findings and their state:
        by the SRAM, whose read clock may be early, so both offsets cut into
        that path.
      - Minor
-     - No early offset is applied at the SRAMs so far; the top's timing will
-       show the path's slack.
-     - Open: the top's routed timing.
+     - The top clocks its SRAMs early on purpose (-66.4 ps at SS), for the
+       hold of the paths into them. The staging read request's path into the
+       SRAM meets setup in the routed top.
+     - Flat timing across both levels meets setup by 39.5 ps at SS (run
+       ``top-routed``).
    * - The throughput model frees pool slots at window exit, earlier than the
        design, so its depth-8 figure may be optimistic about the pools.
      - Minor
@@ -304,15 +306,15 @@ specification. Its findings and their state:
    * - 430 ps of base insertion plus a 150 ps offset and its 20 ps tolerance
        reach exactly 600 ps and leave nothing for the tree's own spread.
      - Minor
-     - The only offset is +40 ps at SS, and the partition's latest register
-       is at 237 ps.
-     - Open: the clock targets check across both levels.
+     - The top's registers are at 489 ps on average at SS, so the partition's
+       late group reaches 510.5 ps, the latest flop or SRAM of both levels.
+     - ``make check-clock-targets`` on the routed top: 510.5 ps at SS, 58.1 ps
+       of skew outside the groups (run ``top-routed``).
    * - The partition is 60% utilized placed and 63.7% routed, against the
        specification's 58%.
      - Minor
-     - The core is sized from the synthesized area; it has to be sized from
-       the placed area with room for the tree and repair.
-     - Open: a resized floorplan.
+     - The floorplan adds the 4% that placement adds to the synthesized area.
+     - 58.0% after placement, 61.4% after routing (run ``channel-resized``).
    * - The pipeline model makes two reads of one address keep their order,
        which the specification does not require, so that freedom is not
        model-checked.

@@ -99,3 +99,24 @@ The run ended with these lines::
 
 ``record`` fails only because this run wrote the rows that the pending row
 waited for, and the row has been removed since. Every other check passed.
+
+Second whole run
+================
+
+With the checks armed after 8 cycles of reset (commit ``57094e5``, which
+leaves the synthesized netlist unchanged), the whole run was repeated on the
+same layout at commit ``fbebfdf`` with ``--record``. Its figures are the
+partition's rows in ``runs/signoff.csv``::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS qdrc_channel: 26 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
+
+Coverage rose to 99.3% of lines and 99.4% of branches with the fence cases
+in the streams run, and mutants were caught at 100% and 100%. ``make signoff``
+in a clean clone of commit ``94ff3ca``, which rebuilt the partition from
+synthesis, gave the same verdict, ``SIGNOFF PASS qdrc_channel``.
