@@ -2,6 +2,11 @@
 include = "signoff/kinnow_qdrc.limits.toml"
 design = "designs/kinnow_qdrc.json"
 
+# The constraint audit of the routed top ran for over 45 minutes in one
+# session, against a time-out made for blocks, so every tool gets three times
+# as long.
+patience = 3
+
 # aclk is ck_core divided by two outside, with its edges aligned at the pins,
 # and the paths between the two are timed as synchronous.
 related_clocks = [["aclk", "ck_core"]]
