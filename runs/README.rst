@@ -98,6 +98,28 @@ named in the last column.
      - 0
      - 6,706.5
      - 2026-12-20-channel-routed.rst
+   * - channel-resized
+     - d6cf16f, fbebfdf
+     - qdrc_channel
+     - resized floorplan, routed, GDS, views, whole sign-off (PASS)
+     - +47.3 (+56.0 sign-off)
+     - 0
+     - +7.8 at FF (+8.6 sign-off)
+     - 0
+     - 0
+     - 6,725.6
+     - 2026-12-20-channel-resized.rst
+   * - top-routed
+     - 2c54b6d
+     - kinnow_qdrc
+     - routed, ECO, GDS, views, flat timing, whole sign-off (no verdict at the landing; ir fails in the clean-clone run)
+     - +16.2 (+37.9 sign-off)
+     - 0
+     - +6.1 at FF (+4.2 sign-off)
+     - 0
+     - 0
+     - 11,471.3
+     - 2026-12-20-top-routed.rst
 
 Testbench runs
 ==============
@@ -121,3 +143,13 @@ Testbench runs
      - c21ae62
      - ``signoff run signoff/kinnow_qdrc.toml --only lock,design,bench``
      - 12 of 12 runs pass, ``slot_busy_min_pct`` 96.55, depth 8
+   * - bench-fence
+     - c668da8
+     - ``signoff run signoff/kinnow_qdrc.toml --only design,bench,mutants``
+     - 12 of 12 runs pass with the fence cases in the streams run; mutants
+       29 of 30 and 18 of 20
+   * - ci-trial
+     - 94ff3ca
+     - ``.ci/run`` in a clean clone with an empty HOME
+     - 10 of 10 steps pass; coverage 99.3% and 99.4% (partition), 99.5% and
+       98.1% (top); mutants 100% and 100% (partition), 96.7% and 95% (top)

@@ -1,0 +1,18 @@
+name,figure,value
+qdrc_channel,bench_queue_depth,8
+qdrc_channel,bench_slot_busy_min_pct,96.55
+qdrc_channel,bench_workload_end_ns,4438.5
+qdrc_channel,bench_workload_start_ns,438.5
+qdrc_channel,cell_area_um2,6725.65
+qdrc_channel,core_area_um2,11037.8
+qdrc_channel,die_area_um2,11514.3
+qdrc_channel,excepted_endpoints,652
+qdrc_channel,exceptions,14
+qdrc_channel,hold_slack_ns,0.008621
+qdrc_channel,max_delays_ns,1
+qdrc_channel,period_ns,1
+qdrc_channel,power_mw,17.709
+qdrc_channel,setup_slack_ns,0.055964
+qdrc_channel,synth_cells,30037
+qdrc_channel,timed_endpoints,45080
+qdrc_channel,wire_length_um,196634

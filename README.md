@@ -10,45 +10,55 @@ address parity error. The top level (`kinnow_qdrc`) holds sixteen valid/ready
 client ports with their 32 staging and reorder SRAMs, an error log for each
 channel and the AXI4-Lite registers.
 
-![Top level after detailed placement](doc/images/kinnow_qdrc_placed.png)
+![Top level after routing](doc/images/kinnow_qdrc_routed.png)
 
-The picture shows the top after detailed placement (run `placement-depth8`):
-the eight partitions along the south edge, the SRAM band with the client port
-logic between each port's staging and reorder SRAM, and the client strip on the
-north edge.
+The picture shows the routed top (run `top-routed`): the eight partitions
+along the south edge, the SRAM band with each client port's logic between its
+staging and reorder SRAM, and the client strip on the north edge. The supply
+straps and the chip's M7 tracks are left out of the drawing.
 
 ## Status
 
-The design is **not signed off**. The partition is routed, with its GDS and
-views, and its whole sign-off run misses only the items in `signoff/pending`
-(a gate-level assertion from a random start, and figures not yet recorded).
-The top is placed; its clock tree, routing, GDS, views and whole sign-off run
-are open. Each figure below names the run in `runs/` that made it, and the
-run names its commit.
+The design is **not signed off**. Both levels are routed at full size, with
+GDS and views. The partition passes its whole sign-off run. The top's whole
+run at its final commit had passed 19 checks when this was written, with the
+constraint audit still running, and the clean-clone run of the previous top
+found its static IR drop over its share. The RTL is frozen at commit
+`57094e5`. Each figure names the run in `runs/` that made it, and each run
+names its commit: `fbebfdf` for the partition's run, `2c54b6d` for the top's,
+and `94ff3ca` for the clean-clone `make signoff` and the CI trial.
+
+| Level | Last whole sign-off run | Verdict |
+|---|---|---|
+| `qdrc_channel` | `channel-resized`, commit `fbebfdf`; again from a clean clone by `make signoff` at `94ff3ca` | SIGNOFF PASS (26 checks) |
+| `kinnow_qdrc` | `top-routed`, commit `2c54b6d` | no verdict yet: 19 checks had passed and the constraint audit was still running at the landing; the clean-clone run of `94ff3ca` failed `ir` (below) |
 
 ![Partition after routing](doc/images/qdrc_channel_routed.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Busy command slots per device port, uniform random addresses, half reads | 94% at `QUEUE_DEPTH` 8 (97% from 16 up) | 96.55% lowest of 16 ports (model: 96.86%) | `bench-depth8` |
-| Testbench at both levels | every run passes | 12 of 12 runs | `bench-depth8`, `channel-routed-depth8` |
-| Coverage, mutants (partition) | 90% of lines and branches; 85% and 70% caught | 99.2%, 99.3%; 100%, 95% | `channel-routed-depth8` |
-| Partition cells | 26,000 estimated, at most 78,000 synthesized | 30,037 synthesized, 34,584 routed | `first-synthesis`, `channel-routed-depth8` |
-| Top cells (own logic) | 17,000 estimated, at most 51,000 synthesized | 39,138 synthesized | `first-synthesis` |
-| Partition setup, SS 0.63 V 100 C, 5% OCV, routed | no violation in either mode | +46.4 ps func, +699.9 ps shift | `channel-routed-depth8` |
-| Partition hold, SS and FF, routed | no violation in either mode | +7.2 ps | `channel-routed-depth8` |
-| Top setup at SS, placed, ideal clocks | WNS no worse than -50 ps at this stage | +104.4 ps | `placement-depth8` |
-| Partition utilization | 58% | 60% placed, 63.7% routed | `placement-depth8`, `channel-routed-depth8` |
-| Channels between partitions | at most 12 um | 11.988 um | `placement-depth8` |
-| ck_core insertion and skew in the partition | about 200 ps of the 600 ps; 100 ps outside groups | 186 ps at SS; 13 ps | `channel-routed-depth8` |
-| rclk insertion and skew | 350 ps, 80 ps | about 100 ps, 4.5 ps | `channel-routed-depth8` |
-| Scheduled offset (issue registers) | within 20 ps of plan, at most 150 ps | +42.4 ps at SS (plan +40), +23.1 ps at FF (plan +20) | `channel-routed-depth8` |
-| Hold buffers | under 8% (partition), 10% (top) | 2.31% partition; top open | `channel-routed-depth8` |
-| SLVT share | at most 28% | 1.5% partition routed, 4.6% top placed | `channel-routed-depth8`, `placement-depth8` |
-| Static IR drop | 1% partition, 2% top | 0.34% partition; top open | `channel-routed-depth8` |
-| DRC, LVS (partition) | no error beyond a stock block's | pass, pass | `channel-routed-depth8` |
-| Scan chains | at most 600 flops, one clock each | at most 405 (partition), 438 (top); shift simulation passes on both | `placement-depth8` |
-| Top routing, clocks across levels, flat timing | as above | open | |
+| Busy command slots per device port, uniform random addresses, half reads | 94% at `QUEUE_DEPTH` 8 (97% from 16 up) | 96.55% lowest of 16 ports (model: 96.69%) | `channel-resized`, `top-routed` |
+| Testbench at both levels | every run passes | 12 of 12 runs; gate level 24 of 24 at each level | `channel-resized`, `top-routed` |
+| Coverage, mutants (partition) | 90% of lines and branches; 85% and 70% caught | 99.3%, 99.4%; 100%, 100% | `channel-resized` |
+| Coverage, mutants (top) | as above | 99.5%, 98.1%; 96.7%, 95% | `ci-trial` |
+| Partition cells | 26,000 estimated, at most 78,000 synthesized | 30,037 synthesized, 34,735 routed | `first-synthesis`, `channel-resized` |
+| Top cells (own logic) | 17,000 estimated, at most 51,000 synthesized | 39,138 synthesized, 79,397 routed | `first-synthesis`, `top-routed` |
+| Partition setup at SS 0.63 V 100 C, 5% OCV, routed | no violation in either mode | +56.0 ps func, +692.5 ps shift | `channel-resized` |
+| Partition hold at SS and FF, routed | no violation in either mode | +8.6 ps | `channel-resized` |
+| Top setup at SS, routed | no violation in either mode | +37.9 ps func, +238.9 ps shift (sign-off); +16.2 ps in the flow | `top-routed` |
+| Top hold at SS and FF, routed | no violation in either mode | +4.2 ps at FF (sign-off); +6.1 ps in the flow | `top-routed` |
+| Flat timing across both levels, both modes | no violation | setup +39.5 ps at SS, hold +2.4 ps at FF; +21.5 ps hold across a partition's edge | `top-routed` |
+| Partition utilization | 58% | 58.0% placed, 61.4% routed | `channel-resized` |
+| Channels between partitions | at most 12 um | 11.772 um | `top-routed` |
+| M7 tracks left to the chip | a third | 33.58% | `top-routed` |
+| ck_core insertion across both levels, skew outside groups | at most 600 ps, 100 ps | 510.5 ps, 58.1 ps at SS | `top-routed` |
+| rclk insertion and skew | 350 ps, 80 ps | at most 111.0 ps at SS; 3.9 ps in the partition | `top-routed` |
+| Scheduled offsets | within 20 ps of plan, at most 150 ps | issue +39.9 ps at SS and +21.9 ps at FF (plan +40, +20); SRAMs -66.4 and -39.0 ps (plan -65, -40) | `channel-resized`, `top-routed` |
+| Hold buffers | under 8% (partition), 10% (top) | 2.08%, 8.74% of cell area | `channel-resized`, `top-routed` |
+| SLVT share | at most 28% | 0.7% partition, 2.8% top | `channel-resized`, `top-routed` |
+| Static IR drop | 1% partition, 2% top, 3% a rail | 0.35% partition, 4.25% (VDD) and 4.35% (VSS), a miss, top | `channel-resized`, `top-routed` |
+| DRC, LVS | no error beyond a stock block's | partition pass, pass; top pass, pass | `channel-resized`, `top-routed` |
+| Scan chains | at most 600 flops, one clock each | longest 405 (partition), 438 (top); the shift simulation passes through all 28 and 256 | `top-routed` |
 
 ## What is closed and what is open
 
@@ -56,19 +66,42 @@ Closed:
 - the specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the
   review table (`doc/design_review.rst`) and the skew schedule
   (`doc/skew_schedule.rst`);
-- the reference model and its 152 tests, and the two Murphi models with their
-  counterexamples (`make model`);
-- the RTL of both levels and the self-checking testbench, passing at both
-  levels, with mutants in CI;
-- constraints by mode, synthesis, floorplan, pins, power grid, scan and
-  placement of both levels;
-- the partition's clock trees, skew schedule, routing, GDS and views.
+- the reference model and its 154 tests, and the two Murphi models with their
+  counterexamples and the witness of reads passing reads (`make model`);
+- the RTL of both levels, frozen, and the self-checking testbench of 12 runs,
+  passing at both levels and at gate level, with coverage and mutants in CI;
+- constraints by mode, synthesis, floorplan, pins, power grid, scan, placement,
+  clock trees, skew schedule, routing, ECO, GDS and views of both levels;
+- flat timing across both levels in both modes at SS and FF;
+- the project's own checks (`make own-checks`): scan shift through every
+  chain, known outputs after reset, and the floorplan, clock and cell targets
+  that the sign-off command does not measure, which pass; the IR targets
+  check fails with the top's drop (below).
 
-Open (each miss with its figure in `signoff/pending`):
-- the top's clock tree, routing, GDS and views, its whole sign-off run, and
-  flat timing across the hierarchy;
-- the gate-level runs, which stop on an RTL assertion from a random start;
-- recorded sign-off figures (`runs/signoff.csv`) and RTL freeze.
+Open (each with its figure in `signoff/pending`):
+- the top's static IR drop: 4.25% on VDD and 4.35% on VSS against its 2%
+  share, at the SRAMs of the band, whose 2 mW each reach the M6 straps
+  through 0.12 um M5 straps. The SRAM straps and the M6 straps over the band
+  must be widened, and the top laid out and signed off again;
+- with it, the project's IR targets check, which reads the whole runs'
+  reports (the top's 4.35% and the partition's 0.35% add to 4.70% on VSS,
+  against 3% a rail);
+- the verdict of the top's whole run at `2c54b6d`, whose constraint audit,
+  routing, power and IR checks had not reported when this landed. The top's
+  configuration now gives every tool three times its time-out.
+
+Known weaknesses:
+- the workload figure (96.55%) rests on 4,000 measured cycles; the model gives
+  96.69% over 150,000;
+- the top's own logic is 2.3 times its estimate, and the partition 30,037
+  cells against 26,000;
+- the top's hold at FF rests on ECO margins at the client inputs and the
+  staging SRAMs, found by flat timing, whose port reference is the mean of
+  every register of both levels and lies a few ps earlier at FF than the
+  top's own;
+- two surviving mutants of the top's draw are not visible at its ports, one
+  proved so and one under the PHY contract's read latency
+  (`runs/2026-12-20-top-routed.rst`).
 
 ## Building
 
@@ -83,10 +116,12 @@ the step each runs. `make model` also needs Debian's `rumur`.
 | `make test` | the reference model's tests |
 | `make model` | the two Murphi models and their fault runs |
 | `make place-channel`, `make place-top` | synthesis through detailed placement of each level |
-| `make channel` | the partition through routing, GDS and views |
-| `make own-checks` | the project's own checks that the sign-off command does not make |
-| `make picture-channel`, `make picture-top` | the layout pictures |
-| `make` | every result that the flow builds so far |
+| `make channel`, `make top` | each level through routing, GDS and views; `make top` also runs flat timing |
+| `make signoff` | both levels from synthesis to GDS, the sign-off command on each with `--record`, and the project's own checks |
+| `make own-checks` | the project's own checks alone, on what `build/` holds |
+| `make picture-channel`, `make picture-top` | the placed layout pictures |
+| `make` | every layout result of both levels |
 
 Results go to `build/`. A stage runs again only when the content of one of its
-inputs changes.
+inputs changes. Every layout tool runs on 8 threads, so that runs repeat
+exactly.
