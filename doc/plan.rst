@@ -992,6 +992,19 @@ levels add, so a partition may drop 1% from its M6 supply pins and the top 2%
 from its own supply pins to every partition pin and SRAM. Each of the 32 SRAMs
 counts 2 mW.
 
+The sign-off's static analysis gives each SRAM about 7.5 mW from the bench's
+activity, 0.24 W of the top's 0.41 W. The first routed grid (M5 and M6 straps
+every 10.8 um, a pair of M7 straps in every second lane between the reserved
+stripes, and 0.12 um M5 straps across each SRAM) dropped 4.25% on VDD and
+4.35% on VSS at the band's SRAMs (run ``top-routed``). There the SRAMs'
+current ran up to 10 um along 0.288 um M6 straps to the next M7 pair, and the
+rails beside each SRAM ended up to 10 um from an M5 strap. The grid as built
+has M5 and M6 straps every 5.4 um over the top's rows, a pair of 0.544 um M7
+straps in every lane (every 10.752 um), and 0.216 um M5 straps every 2 um
+across each SRAM's M4 supply bars. The M7 pairs take about 25 of the 112
+tracks of each lane that the top keeps, 23% of the top's M7 tracks in a slice,
+which with the 414 wires to each partition (43%) leaves about a third free.
+
 
 Model checking
 ==============

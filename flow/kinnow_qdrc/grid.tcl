@@ -14,8 +14,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Find the free lanes between the reserved M7 stripes
-# The M7 straps of both nets go into the middle of every second lane, clear of
-# the chip's tracks.
+# A pair of M7 straps, one of each net, goes into the middle of every
+# grid_top_strap_lanes-th lane, clear of the chip's tracks.
 set stripes {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -33,8 +33,9 @@ set lane_start [expr {$first_end / double($dbu)}]
 set lane_width [expr {$stripe_pitch - ($first_end - $first_start) / double($dbu)}]
 set pair_width [expr {2 * $grid_top_strap_width + $grid_top_strap_spacing}]
 set top_offset [expr {round(($lane_start + ($lane_width - $pair_width) / 2) * 1000) / 1000.0}]
+set top_pitch [expr {$grid_top_strap_lanes * $stripe_pitch}]
 puts [format "grid: %s straps in lanes of %.3f um every %.3f um, first at %.3f um" \
-  $grid_pin_layer $lane_width [expr {2 * $stripe_pitch}] $top_offset]
+  $grid_pin_layer $lane_width $top_pitch $top_offset]
 
 # Draw the core grid
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
@@ -44,7 +45,7 @@ foreach {layer options} $grid_straps {
   add_pdn_stripe -grid core -layer $layer {*}$options
 }
 add_pdn_stripe -grid core -layer $grid_pin_layer -width $grid_top_strap_width \
-  -spacing $grid_top_strap_spacing -pitch [expr {2 * $stripe_pitch}] -offset $top_offset
+  -spacing $grid_top_strap_spacing -pitch $top_pitch -offset $top_offset
 foreach pair $grid_connects {
   set lower [lindex $pair 0]
   if {[dict exists $grid_cut_pitch $lower]} {

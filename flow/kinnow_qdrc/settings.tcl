@@ -88,17 +88,25 @@ set west_pins {scan_* test_mode}
 # between the reserved stripes, which are the block's supply pins. The
 # partitions' M6 strap pins are joined from M7, and each SRAM's M4 pins by M5
 # straps across it.
+# The SRAM band draws most of the top's current (the sign-off's power gives a
+# staging SRAM 7.5 mW), and the first grid, with M5 and M6 every 10.8 um, a
+# pair of M7 straps in every second lane and 0.12 um straps over the SRAMs,
+# dropped 4.25% on VDD there: the SRAMs' current ran up to 10 um along 0.288 um
+# M6 straps to the next M7 pair, and rail stubs beside the SRAMs were 10 um
+# from an M5 strap. So the M5 and M6 straps stand every 5.4 um, the SRAM straps
+# are 0.216 um wide, and every lane holds a pair of M7 straps.
 set grid_pin_layer M7
 set grid_rail_width 0.018
 set grid_straps {
-  M5 {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7}
-  M6 {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7}
+  M5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7}
+  M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7}
 }
 set grid_top_strap_width 0.544
 set grid_top_strap_spacing 0.544
+set grid_top_strap_lanes 1
 set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7}}
 set grid_cut_pitch {M6 {0.078 0.078}}
-set sram_straps {-width 0.12 -spacing 0.2 -pitch 2.0 -offset 0.6}
+set sram_straps {-width 0.216 -spacing 0.2 -pitch 2.0 -offset 0.6}
 
 # Scan
 # The top's own chains take the last scan ports, after the partitions' chains:
