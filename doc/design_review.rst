@@ -287,11 +287,12 @@ specification. Its findings and their state:
        by the SRAM, whose read clock may be early, so both offsets cut into
        that path.
      - Minor
-     - The top clocks its SRAMs early on purpose (-66.4 ps at SS), for the
+     - The top clocks its SRAMs early on purpose (-60.8 ps at SS), for the
        hold of the paths into them. The staging read request's path into the
        SRAM meets setup in the routed top.
-     - Flat timing across both levels meets setup by 39.5 ps at SS (run
-       ``top-routed``).
+     - Flat timing across both levels meets setup at SS with 1.7 ps left at
+       its worst endpoint, a client's write data into its staging SRAM (run
+       ``top-grid``).
    * - The throughput model frees pool slots at window exit, earlier than the
        design, so its depth-8 figure may be optimistic about the pools.
      - Minor
@@ -306,10 +307,10 @@ specification. Its findings and their state:
    * - 430 ps of base insertion plus a 150 ps offset and its 20 ps tolerance
        reach exactly 600 ps and leave nothing for the tree's own spread.
      - Minor
-     - The top's registers are at 489 ps on average at SS, so the partition's
-       late group reaches 510.5 ps, the latest flop or SRAM of both levels.
-     - ``make check-clock-targets`` on the routed top: 510.5 ps at SS, 58.1 ps
-       of skew outside the groups (run ``top-routed``).
+     - The top's registers are at 472 ps on average at SS, so the partition's
+       late group reaches 505.1 ps, the latest flop or SRAM of both levels.
+     - ``make check-clock-targets`` on the routed top: 505.1 ps at SS, 62.8 ps
+       of skew outside the groups (run ``top-grid``).
    * - The partition is 60% utilized placed and 63.7% routed, against the
        specification's 58%.
      - Minor

@@ -191,9 +191,9 @@ Top level
 
 The top balances its ``ck_core`` tree to its own registers and then sets three
 things apart from it. The figures are the flow's estimates after the tree
-(stage ``9_skew``, run ``top-routed``), as the difference of each mean arrival
-from the mean of the top's 13,549 ``ck_core`` registers, which is 489.0 ps at
-SS and 317.2 ps at FF.
+(stage ``9_skew``, run ``top-grid``), as the difference of each mean arrival
+from the mean of the top's 13,549 ``ck_core`` registers, which is 472.4 ps at
+SS and 306.2 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -206,23 +206,23 @@ SS and 317.2 ps at FF.
      - Reason
    * - The 32 SRAMs' clock pins
      - -65 SS, -40 FF
-     - -69.1
-     - -40.1
+     - -63.2
+     - -37.5
      - Each SRAM takes its clock from the register tree three levels above the
        leaves, so that it is clocked ahead of the registers that write it,
        whose paths into it need 50 ps of hold at every corner.
    * - The partitions' registers
      - 0
-     - -9.1 to +7.2
-     - -10.6 to -1.3
+     - -8.3 to +7.3
+     - -14.1 to -0.1
      - Buffers in front of each partition's clock pin bring the mean arrival
        of its registers (the pin's arrival plus the partition's own mean
        insertion, 181.6 ps at SS and 109.0 ps at FF) to that of the top's
        registers, within 10 ps at SS.
    * - aclk registers against their ck_core crossing registers
      - 0
-     - +4.3
-     - -33.8
+     - -7.6
+     - -39.8
      - A chain of 16 LVT buffers in front of the aclk tree delays it to the
        mean arrival of the 86 ck_core registers that it exchanges data with,
        within 15 ps at SS. The chain and the ck_core tree scale differently

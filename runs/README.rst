@@ -120,6 +120,17 @@ named in the last column.
      - 0
      - 11,471.3
      - 2026-12-20-top-routed.rst
+   * - top-grid
+     - 609d32f
+     - kinnow_qdrc
+     - power grid strengthened, laid out again, flat timing, whole sign-off (FAIL: ir on its stale pending row, levels on the partition's report missing from the run's build; the drop passes)
+     - +9.8 (+3.7 sign-off)
+     - 0
+     - +7.1 at FF (+7.1 sign-off)
+     - 0
+     - 0
+     - 11,364.3
+     - 2026-12-20-top-grid.rst
 
 Testbench runs
 ==============
@@ -153,3 +164,7 @@ Testbench runs
      - ``.ci/run`` in a clean clone with an empty HOME
      - 10 of 10 steps pass; coverage 99.3% and 99.4% (partition), 99.5% and
        98.1% (top); mutants 100% and 100% (partition), 96.7% and 95% (top)
+   * - ci-trial
+     - 609d32f
+     - ``.ci/run`` in a clean clone with an empty HOME
+     - 10 of 10 steps pass

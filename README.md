@@ -12,7 +12,7 @@ channel and the AXI4-Lite registers.
 
 ![Top level after routing](doc/images/kinnow_qdrc_routed.png)
 
-The picture shows the routed top (run `top-routed`): the eight partitions
+The picture shows the routed top (run `top-grid`): the eight partitions
 along the south edge, the SRAM band with each client port's logic between its
 staging and reorder SRAM, and the client strip on the north edge. The supply
 straps and the chip's M7 tracks are left out of the drawing.
@@ -20,18 +20,23 @@ straps and the chip's M7 tracks are left out of the drawing.
 ## Status
 
 The design is **not signed off**. Both levels are routed at full size, with
-GDS and views. The partition passes its whole sign-off run. The top's whole
-run at its final commit had passed 19 checks when this was written, with the
-constraint audit still running, and the clean-clone run of the previous top
-found its static IR drop over its share. The RTL is frozen at commit
-`57094e5`. Each figure names the run in `runs/` that made it, and each run
-names its commit: `fbebfdf` for the partition's run, `2c54b6d` for the top's,
-and `94ff3ca` for the clean-clone `make signoff` and the CI trial.
+GDS and views. The partition passes its whole sign-off run. The top, laid out
+again on a stronger power grid at commit `609d32f`, finished its whole
+sign-off run there: 27 checks passed, and its static drop of 0.99% (VDD) and
+1.05% (VSS) is within the top's 2%. The run failed two checks on its setting
+alone: `ir` on the pending row of the old drop, which `signoff/pending` still
+held at that commit and no longer holds, and `levels`, because the build that
+it ran in held no report of the partition's own run. The RTL is frozen at
+commit `57094e5`.
+Each figure names the run in `runs/` that made it, and each run names its
+commit: `fbebfdf` for the partition's run, `609d32f` for the top's run
+`top-grid`, `2c54b6d` for the earlier top of run `top-routed`, and `94ff3ca`
+for the clean-clone `make signoff`.
 
 | Level | Last whole sign-off run | Verdict |
 |---|---|---|
 | `qdrc_channel` | `channel-resized`, commit `fbebfdf`; again from a clean clone by `make signoff` at `94ff3ca` | SIGNOFF PASS (26 checks) |
-| `kinnow_qdrc` | `top-routed`, commit `2c54b6d` | no verdict yet: 19 checks had passed and the constraint audit was still running at the landing; the clean-clone run of `94ff3ca` failed `ir` (below) |
+| `kinnow_qdrc` | `top-grid`, commit `609d32f` | SIGNOFF FAIL: 27 checks passed; `ir` failed on its stale pending row (drop 0.99% and 1.05%, limit 2%), `levels` on the partition's report missing from the run's build |
 
 ![Partition after routing](doc/images/qdrc_channel_routed.png)
 
@@ -40,25 +45,25 @@ and `94ff3ca` for the clean-clone `make signoff` and the CI trial.
 | Busy command slots per device port, uniform random addresses, half reads | 94% at `QUEUE_DEPTH` 8 (97% from 16 up) | 96.55% lowest of 16 ports (model: 96.69%) | `channel-resized`, `top-routed` |
 | Testbench at both levels | every run passes | 12 of 12 runs; gate level 24 of 24 at each level | `channel-resized`, `top-routed` |
 | Coverage, mutants (partition) | 90% of lines and branches; 85% and 70% caught | 99.3%, 99.4%; 100%, 100% | `channel-resized` |
-| Coverage, mutants (top) | as above | 99.5%, 98.1%; 96.7%, 95% | `ci-trial` |
+| Coverage, mutants (top) | as above | 99.5%, 98.1%; 96.7%, 95% | `top-grid` |
 | Partition cells | 26,000 estimated, at most 78,000 synthesized | 30,037 synthesized, 34,735 routed | `first-synthesis`, `channel-resized` |
-| Top cells (own logic) | 17,000 estimated, at most 51,000 synthesized | 39,138 synthesized, 79,397 routed | `first-synthesis`, `top-routed` |
+| Top cells (own logic) | 17,000 estimated, at most 51,000 synthesized | 39,144 synthesized, 77,811 routed | `top-grid` |
 | Partition setup at SS 0.63 V 100 C, 5% OCV, routed | no violation in either mode | +56.0 ps func, +692.5 ps shift | `channel-resized` |
 | Partition hold at SS and FF, routed | no violation in either mode | +8.6 ps | `channel-resized` |
-| Top setup at SS, routed | no violation in either mode | +37.9 ps func, +238.9 ps shift (sign-off); +16.2 ps in the flow | `top-routed` |
-| Top hold at SS and FF, routed | no violation in either mode | +4.2 ps at FF (sign-off); +6.1 ps in the flow | `top-routed` |
-| Flat timing across both levels, both modes | no violation | setup +39.5 ps at SS, hold +2.4 ps at FF; +21.5 ps hold across a partition's edge | `top-routed` |
+| Top setup at SS, routed | no violation in either mode | +3.7 ps func, +218.6 ps shift (sign-off); +9.8 ps in the flow | `top-grid` |
+| Top hold at SS and FF, routed | no violation in either mode | +7.1 ps at FF, +28.0 ps at SS (sign-off); +7.1 ps in the flow | `top-grid` |
+| Flat timing across both levels, both modes | no violation | setup +1.7 ps at SS, hold +7.1 ps at FF; +10.3 ps hold across a partition's edge | `top-grid` |
 | Partition utilization | 58% | 58.0% placed, 61.4% routed | `channel-resized` |
-| Channels between partitions | at most 12 um | 11.772 um | `top-routed` |
-| M7 tracks left to the chip | a third | 33.58% | `top-routed` |
-| ck_core insertion across both levels, skew outside groups | at most 600 ps, 100 ps | 510.5 ps, 58.1 ps at SS | `top-routed` |
-| rclk insertion and skew | 350 ps, 80 ps | at most 111.0 ps at SS; 3.9 ps in the partition | `top-routed` |
-| Scheduled offsets | within 20 ps of plan, at most 150 ps | issue +39.9 ps at SS and +21.9 ps at FF (plan +40, +20); SRAMs -66.4 and -39.0 ps (plan -65, -40) | `channel-resized`, `top-routed` |
-| Hold buffers | under 8% (partition), 10% (top) | 2.08%, 8.74% of cell area | `channel-resized`, `top-routed` |
-| SLVT share | at most 28% | 0.7% partition, 2.8% top | `channel-resized`, `top-routed` |
-| Static IR drop | 1% partition, 2% top, 3% a rail | 0.35% partition, 4.25% (VDD) and 4.35% (VSS), a miss, top | `channel-resized`, `top-routed` |
-| DRC, LVS | no error beyond a stock block's | partition pass, pass; top pass, pass | `channel-resized`, `top-routed` |
-| Scan chains | at most 600 flops, one clock each | longest 405 (partition), 438 (top); the shift simulation passes through all 28 and 256 | `top-routed` |
+| Channels between partitions | at most 12 um | 11.772 um | `top-grid` |
+| M7 tracks left to the chip | a third | 33.58% | `top-grid` |
+| ck_core insertion across both levels, skew outside groups | at most 600 ps, 100 ps | 505.1 ps, 62.8 ps at SS | `top-grid` |
+| rclk insertion and skew | 350 ps, 80 ps | at most 111.0 ps at SS; 3.9 ps in the partition | `channel-resized`, `top-grid` |
+| Scheduled offsets | within 20 ps of plan, at most 150 ps | issue +39.9 ps at SS and +21.9 ps at FF (plan +40, +20); SRAMs -60.8 and -36.3 ps (plan -65, -40) | `channel-resized`, `top-grid` |
+| Hold buffers | under 8% (partition), 10% (top) | 2.08%, 8.54% of cell area | `channel-resized`, `top-grid` |
+| SLVT share | at most 28% | 0.7% partition, 2.2% top | `channel-resized`, `top-grid` |
+| Static IR drop | 1% partition, 2% top, 3% a rail | 0.35% partition; top 0.99% (VDD) and 1.05% (VSS), 4.25% and 4.35% on the first grid; 1.34% and 1.36% a rail | `channel-resized`, `top-grid`, `top-routed` |
+| DRC, LVS | no error beyond a stock block's | partition pass, pass; top pass, pass | `channel-resized`, `top-grid` |
+| Scan chains | at most 600 flops, one clock each | longest 405 (partition), 438 (top); the shift simulation passes through all 28 and 256 | `top-grid` |
 
 ## What is closed and what is open
 
@@ -74,27 +79,31 @@ Closed:
   clock trees, skew schedule, routing, ECO, GDS and views of both levels;
 - flat timing across both levels in both modes at SS and FF;
 - the project's own checks (`make own-checks`): scan shift through every
-  chain, known outputs after reset, and the floorplan, clock and cell targets
-  that the sign-off command does not measure, which pass; the IR targets
-  check fails with the top's drop (below).
+  chain, known outputs after reset, and the floorplan, clock, cell and IR
+  targets that the sign-off command does not measure, which all pass (the IR
+  targets on the partition's whole run and the top's run at `609d32f`: 1.34%
+  on VDD and 1.36% on VSS, against 3% a rail);
+- the top's static IR drop: the first grid dropped 4.25% and 4.35% at the
+  band's SRAMs (run `top-routed`); the grid of `609d32f`, with denser M5 and
+  M6 straps, an M7 pair in every lane and wider SRAM straps, drops 0.99% and
+  1.05% (run `top-grid`).
 
-Open (each with its figure in `signoff/pending`):
-- the top's static IR drop: 4.25% on VDD and 4.35% on VSS against its 2%
-  share, at the SRAMs of the band, whose 2 mW each reach the M6 straps
-  through 0.12 um M5 straps. The SRAM straps and the M6 straps over the band
-  must be widened, and the top laid out and signed off again;
-- with it, the project's IR targets check, which reads the whole runs'
-  reports (the top's 4.35% and the partition's 0.35% add to 4.70% on VSS,
-  against 3% a rail);
-- the verdict of the top's whole run at `2c54b6d`, whose constraint audit,
-  routing, power and IR checks had not reported when this landed. The top's
-  configuration now gives every tool three times its time-out.
+Open:
+- a whole sign-off run of the top that passes. The run at `609d32f` failed
+  only `ir`, on a pending row that is now removed, and `levels`, which found
+  no report of the partition's own run in the build that the run used; every
+  other check passed. A whole run of the top in the build that holds the
+  partition's run (as `make signoff` gives) has not been made since.
+  `signoff/pending` now lists nothing.
 
 Known weaknesses:
 - the workload figure (96.55%) rests on 4,000 measured cycles; the model gives
   96.69% over 150,000;
 - the top's own logic is 2.3 times its estimate, and the partition 30,037
   cells against 26,000;
+- the top's setup at SS has 3.7 ps left at sign-off (1.7 ps in flat timing),
+  on client write data into the staging SRAMs, through the hold cells that
+  the SRAMs' early clock calls for;
 - the top's hold at FF rests on ECO margins at the client inputs and the
   staging SRAMs, found by flat timing, whose port reference is the mean of
   every register of both levels and lies a few ps earlier at FF than the
