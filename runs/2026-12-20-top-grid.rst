@@ -183,7 +183,17 @@ under ``build/signoff``, which the worktree's ``build/`` did not hold. The
 partition's whole run that passed (run ``channel-resized``, its report in the
 project's build) judged the same GDS (sha256 ``231d5c3d...``) and the same RTL.
 
-The 27 checks that passed include:
+``signoff run signoff/kinnow_qdrc.toml --only ir,levels -j 8`` at commit
+``5628ab4``, which removed the pending rows, in the project's build, which
+holds the partition's whole run:
+
+.. code-block:: text
+
+    PASS  ir           2 of 2 items passed, 1828 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PARTIAL kinnow_qdrc (not signed off): 2 passed; not run: lock, design, ...
+
+The 27 checks that passed in the whole run include:
 
 .. list-table::
    :header-rows: 1

@@ -123,7 +123,7 @@ named in the last column.
    * - top-grid
      - 609d32f
      - kinnow_qdrc
-     - power grid strengthened, laid out again, flat timing, whole sign-off (FAIL: ir on its stale pending row, levels on the partition's report missing from the run's build; the drop passes)
+     - power grid strengthened, laid out again, flat timing, whole sign-off (FAIL: ir on its stale pending row, levels on the partition's report missing from the run's build; the drop passes; both pass in ``--only ir,levels`` at 5628ab4)
      - +9.8 (+3.7 sign-off)
      - 0
      - +7.1 at FF (+7.1 sign-off)

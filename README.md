@@ -26,7 +26,9 @@ sign-off run there: 27 checks passed, and its static drop of 0.99% (VDD) and
 1.05% (VSS) is within the top's 2%. The run failed two checks on its setting
 alone: `ir` on the pending row of the old drop, which `signoff/pending` still
 held at that commit and no longer holds, and `levels`, because the build that
-it ran in held no report of the partition's own run. The RTL is frozen at
+it ran in held no report of the partition's own run. Both passed when run
+again (`--only ir,levels`) at commit `5628ab4`, in the project's build, which
+holds the partition's passing run on the same GDS. The RTL is frozen at
 commit `57094e5`.
 Each figure names the run in `runs/` that made it, and each run names its
 commit: `fbebfdf` for the partition's run, `609d32f` for the top's run
@@ -36,7 +38,7 @@ for the clean-clone `make signoff`.
 | Level | Last whole sign-off run | Verdict |
 |---|---|---|
 | `qdrc_channel` | `channel-resized`, commit `fbebfdf`; again from a clean clone by `make signoff` at `94ff3ca` | SIGNOFF PASS (26 checks) |
-| `kinnow_qdrc` | `top-grid`, commit `609d32f` | SIGNOFF FAIL: 27 checks passed; `ir` failed on its stale pending row (drop 0.99% and 1.05%, limit 2%), `levels` on the partition's report missing from the run's build |
+| `kinnow_qdrc` | `top-grid`, commit `609d32f` | SIGNOFF FAIL: 27 checks passed; `ir` failed on its stale pending row (drop 0.99% and 1.05%, limit 2%), `levels` on the partition's report missing from the run's build; both pass in `--only ir,levels` at `5628ab4` (SIGNOFF PARTIAL) |
 
 ![Partition after routing](doc/images/qdrc_channel_routed.png)
 
@@ -92,8 +94,9 @@ Open:
 - a whole sign-off run of the top that passes. The run at `609d32f` failed
   only `ir`, on a pending row that is now removed, and `levels`, which found
   no report of the partition's own run in the build that the run used; every
-  other check passed. A whole run of the top in the build that holds the
-  partition's run (as `make signoff` gives) has not been made since.
+  other check passed, and those two passed in a run of their own at
+  `5628ab4`. A whole run of the top in the build that holds the partition's
+  run (as `make signoff` gives) has not been made since.
   `signoff/pending` now lists nothing.
 
 Known weaknesses:
