@@ -820,6 +820,33 @@ Floorplan
 Die and partition outline
 -------------------------
 
+Both outlines were frozen with the RTL, and these are fixed figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 32
+
+   * - Level
+     - Die
+     - Area
+     - Specification's goal
+   * - ``qdrc_channel``
+     - 81.540 x 141.210 um (core 1,470 sites x 515 rows)
+     - 11,514.3 um2
+     - 11,400 to 11,630 um2
+   * - ``kinnow_qdrc``
+     - 755.460 x 237.600 um, 3.18:1
+     - 179,497.3 um2
+     - 177,700 to 181,300 um2
+
+The partition's settings hold its core as a number of sites and rows, and its
+floorplan stops if the synthesized cells with 4% growth would fill that core
+outside 54 to 62%, or if the die came out otherwise. The top's floorplan
+derives its die from the partition's abstract and the strips below, and stops
+if the result is not the frozen outline. The project's floorplan check holds
+both dies to these figures, the areas to the goal and the top to about 3:1.
+The derivation below is how the outlines were sized.
+
 The die is a rectangle of about 3:1. The eight partitions sit in a row along
 the south edge, ``u_channel0`` at the west end, each facing its PHY, with
 channels of about 12 um between them. Client ports leave on the north edge,

@@ -36,8 +36,23 @@ set limits [read [open signoff/$level.limits.toml]]
 regexp -line {^top_layer\s*=\s*"(\w+)"} $limits -> target_layer
 regexp -line {^top_supply_layer\s*=\s*"(\w+)"} $limits -> target_supply_layer
 
+# Hold the outline
+# The die is the outline frozen with the RTL, which the plan gives and the
+# settings hold, and its area lies within the specification's goal.
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($micron)}]
+set die_height [expr {[$die dy] / double($micron)}]
+lassign $frozen_die frozen_width frozen_height
+check [expr {abs($die_width - $frozen_width) < 1e-3 && abs($die_height - $frozen_height) < 1e-3}] \
+  [format "the die is %.3f x %.3f um, the frozen outline %.3f x %.3f um" $die_width $die_height $frozen_width $frozen_height]
+if {![regexp {figure\s*=\s*"die_area_um2"[^\n]*\nmin\s*=\s*([\d.]+)\s*\nmax\s*=\s*([\d.]+)} $limits -> area_min area_max]} {
+  error "the limits give no goal on die_area_um2"
+}
+set die_area [expr {$die_width * $die_height}]
+check [expr {$die_area >= $area_min && $die_area <= $area_max}] \
+  [format "die area %.1f um2 lies within %.0f to %.0f um2 (%.2f:1)" $die_area $area_min $area_max [expr {$die_height / $die_width}]]
+
 # Hold the settings to the targets
-check [expr {$utilization == $target_utilization}] "the floorplan is sized at $utilization%, the target $target_utilization%"
 check [expr {$scan_max_length <= $target_chain_length}] "the chain limit is $scan_max_length, the target $target_chain_length"
 check [expr {$route_max_layer eq $target_layer}] "signals route up to $route_max_layer, the target $target_layer"
 check [expr {$supply_max_layer eq $target_supply_layer && $grid_pin_layer eq $target_supply_layer}] \
@@ -95,7 +110,6 @@ foreach keepout $keepouts {
 # Check the pin sides
 # Each port lies on the edge and in the span of the first settings entry that
 # matches it, on the pin layer of that edge.
-set die [$block getDieArea]
 set slack [expr {round(0.5 * $micron)}]
 set misplaced {}
 foreach bterm [$block getBTerms] {

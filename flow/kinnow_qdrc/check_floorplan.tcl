@@ -68,8 +68,19 @@ check [expr {$channels == 8}] "8 partitions are placed ($channels)"
 check [expr {[dict size $srams] == 2 * $channels}] "every client has its SRAMs ([dict size $srams] clients)"
 
 # Die
+# The die is the outline frozen with the RTL, about 3:1, and its area lies
+# within the specification's goal.
 set ratio [expr {double([$die dx]) / [$die dy]}]
 check [expr {$ratio >= 2.5 && $ratio <= 3.5}] [format "the die is about 3:1 (%.3f x %.3f um, %.2f:1)" [um [$die dx]] [um [$die dy]] $ratio]
+lassign $frozen_die frozen_width frozen_height
+check [expr {abs([um [$die dx]] - $frozen_width) < 1e-3 && abs([um [$die dy]] - $frozen_height) < 1e-3}] \
+  [format "the die is the frozen outline %.3f x %.3f um" $frozen_width $frozen_height]
+if {![regexp {figure\s*=\s*"die_area_um2"[^\n]*\nmin\s*=\s*([\d.]+)\s*\nmax\s*=\s*([\d.]+)} $limits -> area_min area_max]} {
+  error "the limits give no goal on die_area_um2"
+}
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+check [expr {$die_area >= $area_min && $die_area <= $area_max}] \
+  [format "die area %.1f um2 lies within %.0f to %.0f um2" $die_area $area_min $area_max]
 
 # Partition row
 # The partitions stand in index order from west to east, R0, on one line above

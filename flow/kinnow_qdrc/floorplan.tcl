@@ -66,6 +66,12 @@ set die_height [snap_up [expr {$band_top + $north_height}] $row_height]
 puts [format "floorplan: die %.3f x %.3f um (%.2f:1), channels %.3f um, band %.3f to %.3f um" \
   $die_width $die_height [expr {$die_width / $die_height}] [expr {$pitch - $partition_width}] $band_bottom $band_top]
 
+lassign $frozen_die frozen_width frozen_height
+if {abs($die_width - $frozen_width) > 1e-3 || abs($die_height - $frozen_height) > 1e-3} {
+  error [format "floorplan: the plan makes a die of %.3f x %.3f um, not the frozen %.3f x %.3f um" \
+    $die_width $die_height $frozen_width $frozen_height]
+}
+
 # Make the rows
 # The rows stop short of the die's edge, so that only the M7 straps reach it.
 initialize_floorplan -site $site \

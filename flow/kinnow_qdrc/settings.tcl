@@ -31,7 +31,9 @@ if {[info exists kit]} {
 # Floorplan
 # The partitions stand in a row on the south edge, above the strip that holds
 # the PHY pins. Their size is read from the abstract. Heights are in um and are
-# rounded up to whole rows.
+# rounded up to whole rows. The outline that they give was frozen with the
+# RTL, and the floorplan stops if it comes out otherwise.
+set frozen_die {755.460 237.600}
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.270

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
 }
 
-# Size the core
+# Take the frozen core
 foreach lib [$db getLibs] {
   if {[set row_site [$lib findSite $site]] ne "NULL"} {
     break
@@ -33,17 +33,26 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {[$row_site getWidth] / double($micron)}]
 set row_height [expr {[$row_site getHeight] / double($micron)}]
-set core_area [expr {$cell_area * $placement_growth * 100.0 / $utilization}]
-lassign $plan_size plan_width plan_height
-set core_width [expr {sqrt($core_area * $plan_width / $plan_height)}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
+set sites $core_sites
+set rows $core_rows
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+lassign $frozen_die frozen_width frozen_height
+if {abs($die_width - $frozen_width) > 1e-3 || abs($die_height - $frozen_height) > 1e-3} {
+  error [format "floorplan: the core makes a die of %.3f x %.3f um, not the frozen %.3f x %.3f um" \
+    $die_width $die_height $frozen_width $frozen_height]
+}
+set planned [expr {100.0 * $cell_area * $placement_growth / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2 with scan, core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um" \
   $cell_area $core_width $core_height $rows $sites $die_width $die_height]
+puts [format "floorplan: the cells with %.0f%% growth fill %.1f%% of the frozen core" \
+  [expr {100 * ($placement_growth - 1)}] $planned]
+lassign $utilization_band low high
+if {$planned < $low || $planned > $high} {
+  error [format "floorplan: the frozen core would be %.1f%% full, outside %d to %d%%" $planned $low $high]
+}
 
 # Make the rows
 initialize_floorplan -site $site \

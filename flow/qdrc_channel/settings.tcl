@@ -5,13 +5,18 @@ set design qdrc_channel
 set sdc constraints/qdrc_channel_func.sdc
 
 # Floorplan
-# The core holds the placed cells at 58%. Placement adds taps, ties and repair
-# buffers, which grew the synthesized area with scan flops by 3.8% at depth 8,
-# so the floorplan allows 4% on top of it. Its shape is the plan's 64 x 112 um
-# partition, resized.
-set utilization 58
+# The outline was frozen with the RTL: a core of 515 rows of 1470 sites
+# (79.380 x 139.050 um) inside a 1.08 um margin, a die of 81.540 x 141.210 um.
+# It was sized to hold the placed cells at 58%: placement adds taps, ties and
+# repair buffers, which grew the synthesized area with scan flops by 3.8%, so
+# 4% was allowed on top of it, in the plan's 64 x 112 um shape. The floorplan
+# now keeps the frozen core, and stops if the synthesized cells would fill it
+# outside the utilization band.
+set frozen_die {81.540 141.210}
+set core_sites 1470
+set core_rows 515
+set utilization_band {54 62}
 set placement_growth 1.04
-set plan_size {64 112}
 set core_margin 1.08
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R

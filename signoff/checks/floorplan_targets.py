@@ -63,6 +63,14 @@ def main():
             raise CheckError(f"{arguments.partition_def} does not exist")
         lines = run_check(arguments.openroad, "flow/check_floorplan.tcl",
                           {"CHECK_LEVEL": PARTITION, "CHECK_DEF": arguments.partition_def}, folder / "partition.log")
+        (status, match), = find(lines, r"the die is ([\d.]+ x [\d.]+ um), the frozen outline", "outline")
+        figures.append(f"partition die {match.group(1)}")
+        if status != "pass":
+            misses.append(f"partition: {match.string}")
+        (status, match), = find(lines, r"die area ([\d.]+) um2 lies within (\d+) to (\d+) um2", "die area")
+        figures.append(f"partition die area {match.group(1)} um2 (goal {match.group(2)} to {match.group(3)})")
+        if status != "pass":
+            misses.append(f"partition: {match.string}")
         (status, match), = find(lines, r"utilization ([\d.]+)% lies within (\d+) to (\d+)%", "utilization")
         utilization, low, high = match.groups()
         figures.append(f"partition utilization {utilization}% (band {low} to {high}%)")
@@ -84,6 +92,17 @@ def main():
                 say(f"the top is not routed yet, so its floorplan is judged on {top_def}")
         lines = run_check(arguments.openroad, "flow/kinnow_qdrc/check_floorplan.tcl", {"CHECK_DEF": top_def},
                           folder / "top.log")
+        (status, match), = find(lines, r"the die is about 3:1 \(([\d.]+ x [\d.]+ um), ([\d.]+):1\)", "aspect ratio")
+        figures.append(f"top die {match.group(1)} ({match.group(2)}:1)")
+        if status != "pass":
+            misses.append(f"top: {match.string}")
+        for pattern, what in ((r"the die is the frozen outline", "outline"),
+                              (r"die area ([\d.]+) um2 lies within (\d+) to (\d+) um2", "die area")):
+            (status, match), = find(lines, pattern, what)
+            if what == "die area":
+                figures.append(f"top die area {match.group(1)} um2 (goal {match.group(2)} to {match.group(3)})")
+            if status != "pass":
+                misses.append(f"top: {match.string}")
         channels = find(lines, r"the channel west of u_channel(\d+) is ([\d.]+) um wide", "channels")
         if len(channels) != PARTITIONS - 1:
             raise CheckError(f"{len(channels)} channels between partitions, {PARTITIONS - 1} expected")
