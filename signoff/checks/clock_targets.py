@@ -124,6 +124,44 @@ def judge_top(scene, inner, outer):
     if skew > CORE_SKEW:
         misses.append(f"ck_core skew outside groups at {scene} {skew:.1f} ps")
 
+    # Hold aclk to the skew target
+    # aclk is not a scheduled offset: its registers exchange data with ck_core
+    # registers as one synchronous domain, so they are held, with the ck_core
+    # registers outside groups, to the ck_core skew target.
+    aclk = values(outer, scene, "aclk", "register")
+    if not aclk:
+        misses.append(f"the top has no aclk registers at {scene}")
+    else:
+        reference = values(outer, scene, "ck_core", "register", "base")
+        joint = spread + aclk
+        joint_skew = max(joint) - min(joint)
+        balance = sum(aclk) / len(aclk) - sum(reference) / len(reference)
+        say(f"{scene}: aclk at {len(aclk)} registers, {min(aclk):.1f} to {max(aclk):.1f} ps, "
+            f"mean {balance:+.1f} ps against the top's ck_core registers")
+        figures.append(f"aclk at {scene} {min(aclk):.1f} to {max(aclk):.1f} ps, mean {balance:+.1f} ps against "
+                       f"the top's registers, skew with ck_core {joint_skew:.1f} ps")
+        if joint_skew > CORE_SKEW:
+            misses.append(f"aclk with ck_core outside groups at {scene}: skew {joint_skew:.1f} ps")
+
+    # Measure each partition's registers against the top's
+    # The mean arrival of a partition's registers outside groups (its pin's
+    # arrival plus the partition's own mean insertion) against the mean of the
+    # top's registers outside groups. The buffers at the partition pins aim at
+    # 0, and the balance is not a scheduled offset: the registers are held to
+    # the ck_core skew target above, with the rest outside groups.
+    reference = values(outer, scene, "ck_core", "register", "base")
+    own = values(inner, scene, "ck_core", group="base")
+    if reference and own:
+        inner_mean = sum(own) / len(own)
+        balances = {instance: pins["ck_core", instance][1] + inner_mean - sum(reference) / len(reference)
+                    for instance in partitions}
+        low, high = min(balances.values()), max(balances.values())
+        say(f"{scene}: partition registers against the top's, "
+            + ", ".join(f"{instance} {value:+.1f}" for instance, value in balances.items()) + " ps")
+        figures.append(f"partition balance at {scene} {low:+.1f} to {high:+.1f} ps")
+    else:
+        misses.append(f"no registers to balance the partitions against at {scene}")
+
     # Hold the top's own groups to their plan
     # An offset is the mean arrival of a group's SRAM clock pins, or of its
     # registers, less the mean arrival of the top's other registers.
