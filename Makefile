@@ -181,24 +181,41 @@ include signoff/checks/checks.mk
 
 # Sign-off
 # Each level is built to GDS and views, then judged by the sign-off command, and
-# the project's own checks follow. Every step runs, and the target fails at the
-# end if any of them failed.
+# the project's own checks follow. The top is laid out while the partition's
+# run goes on, since it reads only the partition's views and GDS, and its own
+# run starts once the partition's has reported. Every step runs, and the target
+# fails at the end if any of them failed.
 SIGNOFF_CORES := 8
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: signoff signoff-channel signoff-top
+.PHONY: signoff signoff-channel signoff-top signoff-channel-run signoff-top-run
 
 signoff-channel: channel
-	signoff run signoff/$(CHANNEL).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory signoff-channel-run
 
 signoff-top: top
+	$(MAKE) --no-print-directory signoff-top-run
+
+signoff-channel-run:
+	signoff run signoff/$(CHANNEL).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-top-run:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff:
 	@failed=(); \
-	for step in signoff-channel signoff-top own-checks; do \
-	  $(MAKE) --no-print-directory $$step || failed+=($$step); \
-	done; \
+	if $(MAKE) --no-print-directory channel; then \
+	  $(MAKE) --no-print-directory signoff-channel-run > $(BUILD)/signoff-channel.log 2>&1 & channel_run=$$!; \
+	  $(MAKE) --no-print-directory top || failed+=(top); \
+	  wait $$channel_run || failed+=(signoff-channel); \
+	  cat $(BUILD)/signoff-channel.log; \
+	else \
+	  failed+=(channel); \
+	fi; \
+	if [ $${#failed[@]} -eq 0 ]; then \
+	  $(MAKE) --no-print-directory signoff-top-run || failed+=(signoff-top); \
+	fi; \
+	$(MAKE) --no-print-directory own-checks || failed+=(own-checks); \
 	if [ $${#failed[@]} -gt 0 ]; then echo "sign-off steps failed: $${failed[*]}"; exit 1; fi; \
 	echo "sign-off steps: all passed"
 
