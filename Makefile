@@ -228,3 +228,14 @@ test:
 
 ci:
 	bash tests/ci.sh
+
+# Cells by unit after synthesis and by kind after routing
+.PHONY: size-census
+size-census: $(CHANNEL_DIR)/reports/size_census.txt $(TOP_DIR)/reports/size_census.txt
+
+define size_census
+$(BUILD)/$(1)/reports/size_census.txt: $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/final.def flow/size_census.py
+	python3 flow/size_census.py --level $(1) --netlist $(BUILD)/$(1)/synth/$(1).v --def $(BUILD)/$(1)/final.def --out $$@
+endef
+$(eval $(call size_census,$(CHANNEL)))
+$(eval $(call size_census,$(TOP)))

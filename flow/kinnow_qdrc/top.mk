@@ -173,3 +173,10 @@ flat-timing: flow/flat_timing.tcl $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(BUI
 	  FLAT_REPORTS=$(TOP_DIR)/flat $(call place_and_route,flow/flat_timing.tcl,$(TOP_DIR)/flat_timing.log)
 
 top: views-top gds-top routed-picture-top flat-timing
+
+# Hold cells by the ends that they pad
+.PHONY: hold-census-top
+hold-census-top: $(TOP_DIR)/reports/hold_census.txt
+
+$(TOP_DIR)/reports/hold_census.txt: $(TOP_DIR)/final.odb flow/$(TOP)/hold_census.tcl
+	CENSUS_REPORT=$@ $(TOP_ENV) $(call place_and_route,flow/$(TOP)/hold_census.tcl,$(TOP_DIR)/hold_census.log)
