@@ -17,6 +17,50 @@ file mkdir $views
 # the top crosses it only above M6.
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+  # Open the chip's reserved tracks
+  # The top keeps stripes of M7 free for the chip, so its M7 blockage
+  # covers only the lanes between them.
+  set block [ord::get_db_block]
+  set stripes {}
+  if {[info exists reserve_layer]} {
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq $reserve_layer} {
+        lappend stripes [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  if {[llength $stripes]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set lanes {}
+    set x [$die xMin]
+    foreach stripe [lsort -integer -index 0 $stripes] {
+      lassign $stripe start end
+      if {$start > $x} {
+        lappend lanes [format "     RECT  %.4f %.4f %.4f %.4f ;" [expr {$x / double($dbu)}] \
+          [expr {[$die yMin] / double($dbu)}] [expr {$start / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+      }
+      set x [expr {max($x, $end)}]
+    }
+    if {$x < [$die xMax]} {
+      lappend lanes [format "     RECT  %.4f %.4f %.4f %.4f ;" [expr {$x / double($dbu)}] \
+        [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    }
+    set stream [open $views/$design.lef]
+    set text [read $stream]
+    close $stream
+    set pattern "(\n    LAYER $reserve_layer ;\n)"
+    append pattern {[ ]+RECT[^;\n]*;}
+    if {[regsub $pattern $text "\\1[join $lanes \n]" text] != 1} {
+      error "views: no single $reserve_layer blockage to open in $views/$design.lef"
+    }
+    set stream [open $views/$design.lef w]
+    puts -nonewline $stream $text
+    close $stream
+    puts "views: $reserve_layer blocked in [llength $lanes] lanes, [llength $stripes] stripes left open"
+  }
   puts "views: wrote $views/$design.lef"
   exit
 }
