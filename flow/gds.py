@@ -125,5 +125,8 @@ for name in settings["pin_layers"].split():
     print(f"gds: {name} pins {pin_info} drawn on {metal_info}")
 print(f"gds: {copied} pin shapes drawn as metal")
 
-layout.write(settings["gds"])
+# Write without timestamps, so that the same layout gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(settings["gds"], save)
 print(f"gds: wrote {settings['gds']}")
