@@ -814,6 +814,100 @@ until the chains are stitched. The RTL and the flow take these counts from
 the package, so they never appear as literals.
 
 
+Size
+====
+
+The first estimates were 26,000 cells for each partition and 17,000 for the
+top, about 225,000 placed instances in all. The routed design holds about
+390,000 instances without fill, and its planned size is corrected here from
+the counts of ``make size-census`` on the builds of runs ``channel-resized``
+and ``top-grid``. A gate is counted with the unit of the registers that it
+feeds.
+
+.. list-table:: Cells after synthesis, by unit
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Unit
+     - Cells
+     - Note
+   * - Partition: scheduler with its pick queues
+     - 17,682
+     - two ports at ``QUEUE_DEPTH`` 8
+   * - Partition: replay unit
+     - 3,177
+     -
+   * - Partition: read return
+     - 2,065
+     -
+   * - Partition: capture FIFOs, encoders and decoders
+     - 3,974
+     - both ports
+   * - Partition: gates that drive its ports, and its own registers
+     - 3,139
+     -
+   * - Partition, total
+     - 30,037
+     -
+   * - Top: 16 client ports
+     - 33,550
+     - 2,097 each, with 64 staging and reorder slots
+   * - Top: 8 error logs
+     - 4,194
+     -
+   * - Top: AXI4-Lite registers, resets and port gates
+     - 1,440
+     - 40 macros (8 partitions, 32 SRAMs) included
+   * - Top, total
+     - 39,184
+     - 39,144 cells and 40 macros
+
+.. list-table:: Placed instances after routing, by kind, without fill
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Kind
+     - Partition
+     - Top
+   * - Logic and registers (resized cells included)
+     - 29,855
+     - 37,086
+   * - Hold cells
+     - 1,783
+     - 12,066
+   * - Repair buffers
+     - 1,625
+     - 20,391
+   * - Port buffers
+     - 829
+     - 5,810
+   * - Clock tree and clock gates
+     - 642
+     - 2,458
+   * - Tie cells
+     - 1
+     - 2,113
+   * - Well taps
+     - 1,805
+     - 18,469
+   * - Macros
+     -
+     - 40
+   * - Total
+     - 36,540
+     - 98,433
+
+The corrected plan is 30,000 cells synthesized and 36,500 placed instances
+for each partition (taps included), and 39,000 cells synthesized and 98,500
+placed instances at the top, so 390,000 placed instances in all with the
+eight partitions. The top's own logic is 2.3 times its first estimate, since
+each client port keeps the tag, status and done mark of 64 slots in
+registers. Its placed count is 2.5 times its synthesized count, because the
+top also holds the port buffers of every pin, the repair buffers of the long
+wires between the north strip, the SRAM band and the partitions, the hold
+cells of the SRAM inputs and client pins, and the well taps of a die that is
+mostly rows between the macros.
+
 Floorplan
 =========
 
@@ -1019,8 +1113,10 @@ levels add, so a partition may drop 1% from its M6 supply pins and the top 2%
 from its own supply pins to every partition pin and SRAM. Each of the 32 SRAMs
 counts 2 mW.
 
-The sign-off's static analysis gives each SRAM about 7.5 mW from the bench's
-activity, 0.24 W of the top's 0.41 W. The first routed grid (M5 and M6 straps
+The sign-off's static analysis adds the configured 2 mW to each SRAM model's
+own power from the bench's activity, so each SRAM counts about 7.5 mW, 0.24 W
+of the top's 0.41 W. The grid below is therefore derived for about 7.5 mW an
+SRAM, which is stricter than the specification's 2 mW, and stays so. The first routed grid (M5 and M6 straps
 every 10.8 um, a pair of M7 straps in every second lane between the reserved
 stripes, and 0.12 um M5 straps across each SRAM) dropped 4.25% on VDD and
 4.35% on VSS at the band's SRAMs (run ``top-routed``). There the SRAMs'

@@ -135,9 +135,10 @@ partition copy's parasitics by ``read_spef -path``:
      - +636.7 / +14.9
 
 No endpoint misses in either mode. The worst setup path at SS runs from
-``cl12_req_wdata[38]`` through four hold cells into client 12's staging SRAM,
-whose write clock is early by plan (-65 ps at SS): the hold cells that the
-early clock calls for leave 1.7 ps.
+``cl12_req_wdata[38]`` through four hold cells into client 12's staging SRAM.
+The hold cells pad the SRAM's 50 ps of hold against the input's minimum delay
+of 0 at FF, and the SRAM's write clock, early by plan (-65 ps at SS), takes
+as much from setup at SS: 1.7 ps are left.
 
 Own checks
 ==========

@@ -63,7 +63,7 @@ for the clean-clone `make signoff`.
 | Scheduled offsets | within 20 ps of plan, at most 150 ps | issue +39.9 ps at SS and +21.9 ps at FF (plan +40, +20); SRAMs -60.8 and -36.3 ps (plan -65, -40) | `channel-resized`, `top-grid` |
 | Hold buffers | under 8% (partition), 10% (top) | 2.08%, 8.54% of cell area | `channel-resized`, `top-grid` |
 | SLVT share | at most 28% | 0.7% partition, 2.2% top | `channel-resized`, `top-grid` |
-| Static IR drop | 1% partition, 2% top, 3% a rail | 0.35% partition; top 0.99% (VDD) and 1.05% (VSS), 4.25% and 4.35% on the first grid; 1.34% and 1.36% a rail | `channel-resized`, `top-grid`, `top-routed` |
+| Static IR drop (each SRAM at about 7.5 mW, its model's own power plus the configured 2 mW; the specification counts 2 mW) | 1% partition, 2% top, 3% a rail | 0.35% partition; top 0.99% (VDD) and 1.05% (VSS), 4.25% and 4.35% on the first grid; 1.34% and 1.36% a rail | `channel-resized`, `top-grid`, `top-routed` |
 | DRC, LVS | no error beyond a stock block's | partition pass, pass; top pass, pass | `channel-resized`, `top-grid` |
 | Scan chains | at most 600 flops, one clock each | longest 405 (partition), 438 (top); the shift simulation passes through all 28 and 256 | `top-grid` |
 
