@@ -173,6 +173,26 @@ channel: views-channel gds-channel skew-report-channel routed-picture-channel
 include flow/kinnow_qdrc/top.mk
 
 # ---------------------------------------------------------------------------
+# Hand-off
+# ---------------------------------------------------------------------------
+
+# Both levels' GDS, abstract, timing views, routed netlist and parasitics go
+# into one folder with their constraints by mode, written from the routed
+# netlists. The views are then checked against the netlists and against flat
+# timing, and a manifest names the commit and every file's digest. The target
+# rebuilds only what these files need, and reads the layouts without writing
+# into them.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_SOURCES := $(foreach level,$(CHANNEL) $(TOP),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.v \
+  $(BUILD)/$(level)/final.spef $(BUILD)/$(level)/views/$(level).lef \
+  $(foreach corner,ss tt ff,$(BUILD)/$(level)/views/$(level)_$(corner).lib))
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_SOURCES)
+	$(CHECK_ENV) python3 flow/handoff.py --reader tools/pnr_check.sh --build $(BUILD) --folder $(HANDOFF_DIR)
+
+# ---------------------------------------------------------------------------
 # Models, landing checks and sign-off
 # ---------------------------------------------------------------------------
 
