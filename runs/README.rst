@@ -131,6 +131,61 @@ named in the last column.
      - 0
      - 11,364.3
      - 2026-12-20-top-grid.rst
+   * - closure
+     - db04abc
+     - qdrc_channel
+     - ``make signoff`` from a clean clone with an empty build: laid out again, identical to ``channel-resized``; whole sign-off SIGNOFF PASS (27 checks)
+     - +56.0 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0
+     - 6,725.7
+     - 2026-12-21-closure.rst
+   * - closure
+     - db04abc
+     - kinnow_qdrc
+     - the same ``make signoff``: laid out again, identical to ``top-grid``; flat timing; whole sign-off SIGNOFF PASS (29 checks); own checks 7 of 7 pass
+     - +9.8 (+3.7 sign-off)
+     - 0
+     - +7.1 at FF (+7.1 sign-off)
+     - 0
+     - 0
+     - 11,364.3
+     - 2026-12-21-closure.rst
+   * - hold-relief-trial
+     - branch from f6b1e07, not merged
+     - kinnow_qdrc
+     - client inputs' minimum delay relieved by 20 ps while repair before routing pads hold, laid out again, flat timing (30 ps: first global route one track over, stopped)
+     - +8.8 (flat +2.2)
+     - 0
+     - +6.7 at FF (flat +6.7)
+     - 0
+     - 0
+     - 11,314.3
+     - 2026-12-21-closure.rst
+   * - margin-trial
+     - branch from f6b1e07, not merged
+     - kinnow_qdrc
+     - port register and 20 ps relief together, laid out again, flat timing, sign-off ``--only slack,electrical`` (pass)
+     - +49.3 (flat +47.3, +41.7 sign-off)
+     - 0
+     - +6.3 at FF (flat +3.9, +6.4 sign-off)
+     - 0
+     - 0
+     - 11,663.4
+     - 2026-12-21-closure.rst
+   * - port-register-trial
+     - branch from abbc0a6, not merged
+     - kinnow_qdrc
+     - client write data registered ahead of the staging SRAMs, laid out again, flat timing, sign-off ``--only slack,electrical``; not taken into the design
+     - +10.2 (+7.2 sign-off)
+     - 0
+     - +5.5 at FF (+5.7 sign-off)
+     - 0
+     - 0
+     - 11,947.6
+     - 2026-12-21-closure.rst
 
 Testbench runs
 ==============
@@ -168,3 +223,11 @@ Testbench runs
      - 609d32f
      - ``.ci/run`` in a clean clone with an empty HOME
      - 10 of 10 steps pass
+   * - ci-trial
+     - f6b1e07
+     - ``.ci/run`` in a clean clone with an empty HOME
+     - 10 of 10 steps pass
+   * - handoff-trial
+     - f3a039a
+     - ``make handoff`` on the layout of runs ``top-grid`` and ``closure``
+     - 10 of 10 view checks pass (2026-12-21-closure.rst)

@@ -11,7 +11,7 @@ kinnow_qdrc,exceptions,16
 kinnow_qdrc,hold_slack_ns,0.007134
 kinnow_qdrc,max_delays_ns,1
 kinnow_qdrc,period_ns,1
-kinnow_qdrc,power_mw,271.701
+kinnow_qdrc,power_mw,413.373
 kinnow_qdrc,setup_slack_ns,0.003662
 kinnow_qdrc,slot_busy_margin_pct,2.55
 kinnow_qdrc,synth_cells,39144
