@@ -1,6 +1,6 @@
-======================================
-Skew schedule of the channel partition
-======================================
+=========================
+Kinnow-QDRC skew schedule
+=========================
 
 The channel partition balances its ``ck_core`` tree and then clocks one group
 of registers late on purpose: the issue registers. Every other ``ck_core``
@@ -189,48 +189,86 @@ each corner in a session of its own.
 Top level
 =========
 
-The top balances its ``ck_core`` tree to its own registers and then sets three
-things apart from it. The figures are the flow's estimates after the tree
-(stage ``9_skew``, run ``top-grid``), as the difference of each mean arrival
-from the mean of the top's 13,549 ``ck_core`` registers, which is 472.4 ps at
-SS and 306.2 ps at FF.
+The top balances its ``ck_core`` tree to its own registers and then sets one
+group apart from it: the 32 SRAMs' clock pins, which are clocked early. Two
+more balances are built by the flow but are not scheduled offsets. Buffers in
+front of each partition's clock pin bring the mean arrival of the partition's
+registers to that of the top's registers, and a chain of buffers in front of
+the ``aclk`` tree brings the ``aclk`` registers to the ``ck_core`` registers
+that they exchange data with. Both are held, with every other ``ck_core``
+register outside the groups, to the specification's skew target of 100 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 12 12 40
+   :widths: 24 16 60
 
    * - Group
      - Plan (ps)
-     - SS (ps)
-     - FF (ps)
-     - Reason
-   * - The 32 SRAMs' clock pins
-     - -65 SS, -40 FF
-     - -63.2
-     - -37.5
-     - Each SRAM takes its clock from the register tree three levels above the
-       leaves, so that it is clocked ahead of the registers that write it,
-       whose paths into it need 50 ps of hold at every corner.
-   * - The partitions' registers
-     - 0
-     - -8.3 to +7.3
-     - -14.1 to -0.1
-     - Buffers in front of each partition's clock pin bring the mean arrival
-       of its registers (the pin's arrival plus the partition's own mean
-       insertion, 181.6 ps at SS and 109.0 ps at FF) to that of the top's
-       registers, within 10 ps at SS.
-   * - aclk registers against their ck_core crossing registers
-     - 0
-     - -7.6
-     - -39.8
-     - A chain of 16 LVT buffers in front of the aclk tree delays it to the
-       mean arrival of the 86 ck_core registers that it exchanges data with,
-       within 15 ps at SS. The chain and the ck_core tree scale differently
-       from SS to FF.
+     - Registers, paths and build
+   * - The 32 SRAMs' clock pins (64 pins, ``rclk`` and ``wclk``)
+     - -65 at SS, -40 at FF
+     - Each SRAM takes its clock from the register tree three levels above
+       the leaves. The early clock serves the paths out of the SRAMs (the
+       staging read data toward the partitions and the reorder read data
+       toward the client response registers), whose clock-to-output is long.
+       It eases hold and costs setup on the paths into the SRAMs, whose view
+       asks for 50 ps of hold at every corner.
+   * - Each partition's registers against the top's registers
+     - none, held to the skew target
+     - 15 ``BUFx16f_ASAP7_75t_L`` cells in all, in front of the partitions'
+       clock pins, chosen after the tree to bring each partition within 10 ps
+       of the top's registers at SS, with the partition's own mean insertion
+       (181.6 ps at SS, 109.0 ps at FF) taken from its measured skew report.
+       They serve the paths across the partition's edge.
+   * - ``aclk`` registers against the top's ``ck_core`` registers
+     - none, held to the skew target
+     - A chain of 15 ``BUFx4_ASAP7_75t_L`` cells in front of the ``aclk``
+       tree, chosen after the tree to bring the 100 ``aclk`` registers within
+       15 ps of the 86 ``ck_core`` registers that they exchange data with, at
+       SS. They serve the register reads and writes between the two clocks.
 
-The SRAMs' early clock is not a skew group of the partition's kind. The
-project's clock check (``make check-clock-targets``) measures the spread of
-the SRAM pins with the rest of ``ck_core`` and reports it.
+The offsets are the mean arrival of a group's clock pins less the mean
+arrival of the top's ``ck_core`` registers outside the group at the same
+corner. A partition's balance is its clock pin's arrival plus the partition's
+own mean insertion outside its groups, less the same mean.
+
+Measured after routing
+----------------------
+
+The project's clock check (``make check-clock-targets``) measures every figure
+below on the routed databases of both levels, with their extracted parasitics,
+at SS and FF. It fails when a scheduled offset lies more than 20 ps from its
+plan or above 150 ps, or when the skew of every ``ck_core`` register outside
+the groups of both levels, the ``aclk`` registers included, exceeds 100 ps.
+The table is its output (``build/checks/clocks/skew_schedule.rst``) on the
+databases of run ``closure``. The partition's issue group is measured within
+the partition, from its clock pin; the top's figures count from the top's
+``ck_core`` pin.
+
+.. include:: skew_schedule_measured.rst
+
+.. list-table:: Skew outside the groups after routing, both levels
+   :header-rows: 1
+
+   * - Corner
+     - ``ck_core`` insertion (ps)
+     - ``ck_core`` skew outside groups, ``aclk`` included (ps)
+     - Partition balances (ps)
+   * - SS
+     - 505.1
+     - 62.8
+     - +0.0 to +22.4
+   * - FF
+     - 314.0
+     - 36.0
+     - -5.3 to +5.7
+
+After the clock tree (stage ``9_skew``) the flow estimated the partitions'
+balances at -8.3 to +7.3 ps at SS and the ``aclk`` registers at -7.6 ps at SS
+and -39.8 ps at FF against their 86 crossing registers. Routing moved the
+partitions' balances by up to 22 ps at SS, because the flow's estimate of the
+top's clock wires differs from their extraction. The routed figures are the
+ones that count.
 
 
 Sign-off
