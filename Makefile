@@ -239,6 +239,19 @@ signoff:
 	if [ $${#failed[@]} -gt 0 ]; then echo "sign-off steps failed: $${failed[*]}"; exit 1; fi; \
 	echo "sign-off steps: all passed"
 
+# Release
+# The release run is the whole sign-off with the release bars at both levels,
+# then the hand-off views from the databases that it judged. Both steps run,
+# and the target fails at the end if either failed.
+.PHONY: release
+
+release:
+	@failed=(); \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--record --release" || failed+=(signoff); \
+	$(MAKE) --no-print-directory handoff || failed+=(handoff); \
+	if [ $${#failed[@]} -gt 0 ]; then echo "release steps failed: $${failed[*]}"; exit 1; fi; \
+	echo "release steps: all passed"
+
 .PHONY: all test ci
 
 all: channel top

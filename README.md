@@ -141,6 +141,7 @@ the step each runs. `make model` also needs Debian's `rumur`.
 | `make place-channel`, `make place-top` | synthesis through detailed placement of each level |
 | `make channel`, `make top` | each level through routing, GDS and views; `make top` also runs flat timing |
 | `make signoff` | both levels from synthesis to GDS, the sign-off command on each with `--record` (the top laid out while the partition's run goes on), and the project's own checks |
+| `make release` | the release run: `make signoff` with `--release` at both levels, then `make handoff` |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, with their manifest and view checks |
 | `make size-census`, `make hold-census-top` | cells by unit and kind, and the top's hold cells by the ends they pad |
 | `make own-checks` | the project's own checks alone, on what `build/` holds |
