@@ -1096,12 +1096,12 @@ third of each M7 stripe pitch as a routing blockage stripe.
 
 M7 runs north to south at a 64 nm pitch, which suits the wires between the SRAM
 band and the partitions. A channel's slice is the partition pitch, W plus one
-channel, so 80.028 + 11.988 = 92.016 um at depth 8. It holds
-92.016 / 0.064 = 1,437 M7 tracks, of which 1,437 x 112 / 168 = 958 are left to
+channel, so 81.540 + 11.772 = 93.312 um in the frozen floorplan. It holds
+93.312 / 0.064 = 1,458 M7 tracks, of which 1,458 x 112 / 168 = 972 are left to
 the top after the reserved 56 of every 168. The top has 414 wires to each
 partition, which are 205 for each port (29 command, 2 credit, 7 staging read,
 64 staging data, 7 free notice, 73 response and 23 ECC log) and 4 channel log
-lines. They take 414 / 958, about 43% of the top's M7 tracks in the slice,
+lines. They take 414 / 972, about 43% of the top's M7 tracks in the slice,
 which leaves the rest for the M7 straps and for detours, and 3,312 wires over
 the eight partitions.
 
