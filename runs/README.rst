@@ -227,6 +227,10 @@ Testbench runs
      - f6b1e07
      - ``.ci/run`` in a clean clone with an empty HOME
      - 10 of 10 steps pass
+   * - ci-trial
+     - fe6fce1
+     - ``.ci/run`` in a clean clone with an empty HOME
+     - 10 of 10 steps pass
    * - handoff-trial
      - f3a039a
      - ``make handoff`` on the layout of runs ``top-grid`` and ``closure``
