@@ -89,6 +89,10 @@ module qdrc_client_port
   logic                   stage_next_valid;
   logic [SLOT_BITS:0]     stage_free_count;
   logic [SLOT_BITS-1:0]   write_offer;
+  logic                   write_clk;
+  logic [DATA_BITS-1:0]   write_data;
+  logic                   staging_write;
+  logic [SLOT_BITS-1:0]   staging_slot;
   logic [7:0]             group_any;
   logic [7:0][2:0]        group_low;
   logic [2:0]             first_group;
@@ -223,16 +227,34 @@ module qdrc_client_port
     end
   end
 
-  // Write the data into the staging SRAM as the request is taken. The SRAM's input latch is
-  // the data's pin register, as it is for the channel's staging reads.
+  // Register the write data at the pins
+  qdrc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (accept & req_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data <= req_wdata;
+  end
+
+  // Write the staging SRAM a cycle after the request is taken, from the command registers,
+  // which already hold the write flag and slot, and the data register. The client pins then
+  // end at flops, not at the early-clocked SRAM whose 50 ps of hold padded them at FF and
+  // cost setup at SS. A write taken at edge T reaches the SRAM at T+1, and the channel's
+  // first read of its slot is captured at T+5 at the earliest.
+  assign staging_write = stage_take;
+  assign staging_slot  = cmd_slot;
+
   qdrc_sram_64x64 u_staging (
     .clk     (clk),
     .rd_en   (stg_rd_valid),
     .rd_addr (stg_rd_slot),
     .rd_data (stg_rd_data),
-    .wr_en   (accept & req_write),
-    .wr_addr (write_offer),
-    .wr_data (req_wdata)
+    .wr_en   (staging_write),
+    .wr_addr (staging_slot),
+    .wr_data (write_data)
   );
 
   // Give each read the next slot of the reorder ring
@@ -374,5 +396,19 @@ module qdrc_client_port
                    && !(stage_next_valid && stage_next == free_slot));
   assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) return_valid |-> !slot_done[return_slot]);
   assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0) ring_tail - fetch_ptr <= ring_used);
+
+  // Mark each staging slot from its write's acceptance until the SRAM holds the data
+  logic [SLOTS-1:0] write_pending;
+  initial begin
+    write_pending = '0;
+  end
+  always @(posedge clk) begin
+    if (staging_write) write_pending[staging_slot] <= 1'b0;
+    if (accept && req_write) write_pending[write_offer] <= 1'b1;
+  end
+
+  // Check that no staging read comes before its slot's write
+  staging_read_after_write: assert property (@(posedge clk) disable iff (!checks_on || rst !== 1'b0)
+    stg_rd_valid |-> !write_pending[stg_rd_slot]);
 
 endmodule
