@@ -10,6 +10,7 @@ load_stage 9_skew
 # With the tree built, the port budgets count from the mean clock arrival.
 set ::clock_tree_built 1
 read_modes [list func $sdc shift $shift_sdc]
+relieve_input_hold
 source $kit/setRC.tcl
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $cts_route_layers
 set_wire_rc -clock -layer $cts_wire_layer

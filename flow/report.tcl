@@ -91,3 +91,22 @@ proc routing_violations {file} {
   close $report
   return $count
 }
+
+# Relieve the inputs' hold before routing
+# The placement's parasitics ask for more hold at some inputs than the routed
+# design does, so their minimum delay is raised by the relief while the
+# stages before routing repair, and the ECO pads what the routed wires need.
+proc relieve_input_hold {} {
+  if {![info exists ::repair_input_hold_relief]} {
+    return
+  }
+  foreach {mode file} [list func $::sdc shift $::shift_sdc] {
+    set_mode $mode
+    dict for {clock patterns} $::repair_input_hold_ports {
+      set ports [get_ports -filter "direction == input" $patterns]
+      set_input_delay {*}[at_mean_arrival $clock] -min $::repair_input_hold_relief $ports
+    }
+  }
+  set_mode func
+  puts "flow: input hold relieved by $::repair_input_hold_relief ps"
+}

@@ -7,6 +7,7 @@ source flow/report.tcl
 load_stage 10_repair
 set ::clock_tree_built 1
 read_modes [list func $sdc shift $shift_sdc]
+relieve_input_hold
 source $kit/setRC.tcl
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $cts_route_layers
 set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $route_layer_adjustment

@@ -200,6 +200,10 @@ set aclk_tolerance 15
 set repair_corners {ss ff}
 set shift_sdc constraints/kinnow_qdrc_shift.sdc
 set hold_margin -0.01
+set repair_input_hold_relief 20
+set repair_input_hold_ports {
+  ck_core {cl*_req_* cl*_rsp_ready}
+}
 set hold_buffer_limit 10.0
 set slvt_limit 28.0
 
@@ -215,24 +219,18 @@ set route_layer_adjustment 0.25
 set eco_setup_margin 10
 set eco_hold_margin 2
 
-# The client write data reaches the staging SRAMs straight from the ports. In
-# flat timing across both levels the ports' reference, the mean of every
+# In flat timing across both levels the ports' reference, the mean of every
 # ck_core register, lies a few ps earlier at FF than the top's own, because
-# the partitions' registers arrive early there, and those paths missed hold by
-# up to 5.3 ps. Their SRAM clock pins ask for 10 ps more hold than the clock.
-set eco_hold_pins {g_client*.u_client_port.u_staging.u_macro/wclk}
-set eco_pin_hold_uncertainty 20
-
-# The clients' other inputs missed hold by up to 2.0 ps in flat timing for
-# the same reason, and sign-off, which takes each corner's reference alone,
-# read them down to -0.8 ps at FF. Their paths are therefore repaired for
-# 5 ps more hold than the constraints ask. The write data and the write
-# flag, which also reach the staging SRAMs, keep the SRAM pins' margin alone:
-# with both, setup into those SRAMs fell to 2.4 and 3.5 ps at SS. The ECO may use the kit's delay cells for this, since the same margin
-# on every input with buffers alone took 3,800 cells and the hold buffers over
-# their share.
+# the partitions' registers arrive early there. The client inputs missed hold
+# by up to 2.0 ps there, and sign-off, which takes each corner's reference
+# alone, read them down to -0.8 ps at FF. Their paths are therefore repaired
+# for 5 ps more hold than the constraints ask. The write data and the write
+# flag take the margin too, because they end at flops and a clock gate, now
+# that the write data is registered ahead of the staging SRAM. The ECO may use
+# the kit's delay cells for this, since the same margin on every input with
+# buffers alone took 3,800 cells and the hold buffers over their share.
 set eco_input_hold_ports {
-  ck_core {cl*_req_valid cl*_req_addr* cl*_req_tag* cl*_rsp_ready}
+  ck_core {cl*_req_* cl*_rsp_ready}
 }
 set eco_hold_cells {HB*xp67_ASAP7_75t_*}
 set eco_input_hold_margin 5
