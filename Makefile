@@ -179,7 +179,7 @@ include flow/kinnow_qdrc/top.mk
 # Both levels' GDS, abstract, timing views, routed netlist and parasitics go
 # into one folder with their constraints by mode, written from the routed
 # netlists. The views are then checked against the netlists and against flat
-# timing, and a manifest names the commit and every file's digest. The target
+# timing at SS, TT and FF in both modes, and a manifest names the commit and every file's digest. The target
 # rebuilds only what these files need, and reads the layouts without writing
 # into them.
 HANDOFF_DIR := $(BUILD)/handoff
@@ -242,12 +242,14 @@ signoff:
 # Release
 # The release run is the whole sign-off with the release bars at both levels,
 # then the hand-off views from the databases that it judged. Both steps run,
-# and the target fails at the end if either failed.
+# and the target fails at the end if either failed. A release run compares its
+# figures with runs/signoff.csv and cannot write it, so a run with --record
+# (make signoff) at the same design, its record committed, comes first.
 .PHONY: release
 
 release:
 	@failed=(); \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--record --release" || failed+=(signoff); \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release" || failed+=(signoff); \
 	$(MAKE) --no-print-directory handoff || failed+=(handoff); \
 	if [ $${#failed[@]} -gt 0 ]; then echo "release steps failed: $${failed[*]}"; exit 1; fi; \
 	echo "release steps: all passed"
