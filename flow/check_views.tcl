@@ -1,10 +1,12 @@
 # Slack at the partition pins, timed by view or flat
 
-# Read one corner
+# Read one corner in one mode
 # VIEW_TIMING is view for the top with the partition's Liberty and abstract,
-# or flat for both routed netlists, as flat timing reads them.
+# or flat for both routed netlists, as flat timing reads them. VIEW_MODE is
+# func or shift.
 set corner $::env(VIEW_CORNER)
 set timing $::env(VIEW_TIMING)
+set mode $::env(VIEW_MODE)
 set folder $::env(HANDOFF_FOLDER)
 set top kinnow_qdrc
 set partition qdrc_channel
@@ -32,7 +34,7 @@ foreach cell [get_cells u_channel*] {
   }
 }
 set channels [lsort -dictionary $channels]
-puts "views: $timing at $corner, [llength $channels] partition copies"
+puts "views: $timing at $corner in $mode, [llength $channels] partition copies"
 
 # Read the hand-off constraints of the top
 # Both sessions take the same port budgets, against the reference registers
@@ -42,20 +44,22 @@ puts "views: $timing at $corner, [llength $channels] partition copies"
 # to 111 ps (setup at SS) and 55 ps (hold at FF) and were counted against
 # the view.
 set ::clock_tree_built 1
-read_constraints $folder/${top}_func.sdc
+read_constraints $folder/${top}_$mode.sdc
 
 # Bound the partition's own crossings in flat timing
 # The partition's constraints bound the crossings between each read clock
 # and ck_core inside it, which its view took in when it was written. The flat
-# session gives them on the top's clock names, as flat timing does.
+# session gives them on the top's clock names, as flat timing does: 1,000 ps
+# in func and 10,000 ps in shift.
+set bound [expr {$mode eq "func" ? 1000 : 10000}]
 if {$timing eq "flat"} {
   foreach channel $channels {
     regexp {(\d+)$} $channel -> number
     foreach port {a b} {
       set read_clock [get_clocks phy${number}_${port}_rclk]
-      set_max_delay -ignore_clock_latency 1000 -from $read_clock -to [get_clocks ck_core]
+      set_max_delay -ignore_clock_latency $bound -from $read_clock -to [get_clocks ck_core]
       set_false_path -hold -from $read_clock -to [get_clocks ck_core]
-      set_max_delay -ignore_clock_latency 1000 -from [get_clocks ck_core] -to $read_clock
+      set_max_delay -ignore_clock_latency $bound -from [get_clocks ck_core] -to $read_clock
       set_false_path -hold -from [get_clocks ck_core] -to $read_clock
     }
   }
@@ -91,5 +95,5 @@ foreach pin [get_pins -of_objects [get_cells $channels] -filter "direction != in
 }
 close $table
 file rename -force $::env(VIEW_TABLE).part $::env(VIEW_TABLE)
-report_scenes "$timing $corner"
+report_scenes "$timing $corner $mode"
 puts "views: wrote the slack of $count pins to $::env(VIEW_TABLE)"

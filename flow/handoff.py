@@ -19,12 +19,13 @@ CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
 
 # Largest difference (ps) between the worst slack through a partition pin
-# with the top timed by the partition's view and in flat timing. The routed
-# design measured up to 6.1 ps (setup at SS) and 2.1 ps (hold at FF), and
-# 1.4 and 0.7 ps on average. The limit is the constraints' hold uncertainty,
-# 1% of the period: it keeps 4 ps over that spread, and fails a view of
-# another corner or of a layout whose boundary paths have since moved by a
-# buffer stage (20 to 40 ps at SS).
+# with the top timed by the partition's view and in flat timing, setup and
+# hold at each corner in each mode. The routed design measured up to 6.1 ps
+# (setup at SS in func), at most 2.9 ps elsewhere, and 0.7 to 1.4 ps on
+# average. The limit is the constraints' hold uncertainty, 1% of the period:
+# it keeps 4 ps over that spread, and fails a view of another corner (the SS
+# view given for TT: up to 166 ps) or of a layout whose boundary paths have
+# since moved by a buffer stage (20 to 40 ps at SS).
 TOLERANCE = 10.0
 
 # Pins bounded without clock latency
@@ -297,30 +298,36 @@ def check_timing(folder, reader, tolerance, fresh):
     tables = folder / "timing"
     tables.mkdir(exist_ok=True)
     found = {}
-    for corner in ("ss", "ff"):
-        for timing in ("view", "flat"):
-            table = tables / f"{timing}_{corner}.txt"
-            if fresh or not table.exists():
-                table.unlink(missing_ok=True)
-                say(f"timing the top at {corner.upper()}, the partition {'by its view' if timing == 'view' else 'flat'}")
-                environment = {"VIEW_TIMING": timing, "VIEW_CORNER": corner, "HANDOFF_FOLDER": str(folder),
-                               "VIEW_TABLE": str(table)}
-                if not run_layout(reader, "flow/check_views.tcl", folder / "logs" / f"timing_{timing}_{corner}.log",
-                                  environment):
-                    return [f"FAIL views {corner}: the {timing} timing session failed, see logs/timing_{timing}_{corner}.log"]
-            try:
-                found[timing, corner] = slack_table(table)
-            except (CheckError, OSError, ValueError) as error:
-                return [f"FAIL views {corner}: {error}"]
+    for mode in MODES:
+        for corner in CORNERS:
+            for timing in ("view", "flat"):
+                name = f"{timing}_{mode}_{corner}"
+                table = tables / f"{name}.txt"
+                if fresh or not table.exists():
+                    table.unlink(missing_ok=True)
+                    say(f"timing the top at {corner.upper()} in {mode}, the partition "
+                        f"{'by its view' if timing == 'view' else 'flat'}")
+                    environment = {"VIEW_TIMING": timing, "VIEW_CORNER": corner, "VIEW_MODE": mode,
+                                   "HANDOFF_FOLDER": str(folder), "VIEW_TABLE": str(table)}
+                    if not run_layout(reader, "flow/check_views.tcl", folder / "logs" / f"timing_{name}.log",
+                                      environment):
+                        return [f"FAIL views {mode} {corner}: the {timing} timing session failed, "
+                                f"see logs/timing_{name}.log"]
+                try:
+                    found[timing, mode, corner] = slack_table(table)
+                except (CheckError, OSError, ValueError) as error:
+                    return [f"FAIL views {mode} {corner}: {error}"]
     lines = []
-    for corner, index, side in (("ss", 2, "setup"), ("ff", 3, "hold")):
-        line, differences = compare_slacks(found["view", corner], found["flat", corner], index,
-                                           f"{PARTITION} {side} at {corner.upper()}", tolerance)
-        lines.append(line)
-        listing = tables / f"{side}_{corner}_differences.txt"
-        with listing.open("w") as stream:
-            for difference, pin, view, flat in sorted(differences, key=lambda item: -abs(item[0])):
-                stream.write(f"{pin} view {view:.2f} flat {flat:.2f} difference {difference:+.2f}\n")
+    for mode in MODES:
+        for corner in CORNERS:
+            for index, side in ((2, "setup"), (3, "hold")):
+                line, differences = compare_slacks(found["view", mode, corner], found["flat", mode, corner], index,
+                                                   f"{PARTITION} {mode} {side} at {corner.upper()}", tolerance)
+                lines.append(line)
+                listing = tables / f"{mode}_{side}_{corner}_differences.txt"
+                with listing.open("w") as stream:
+                    for difference, pin, view, flat in sorted(differences, key=lambda item: -abs(item[0])):
+                        stream.write(f"{pin} view {view:.2f} flat {flat:.2f} difference {difference:+.2f}\n")
     return lines
 
 
