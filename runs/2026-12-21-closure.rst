@@ -193,8 +193,8 @@ data pin), against 6,176 before. The trial found the deeper cause. The client
 ports' registers are clocked 36 to 40 ps after the port reference at FF (72 ps
 at SS), so every client input needs that much more hold at FF, and the hold
 repair before routing padded these paths about 40 ps more than the routed
-design needs (15 to 35 ps of hold left at FF after routing). The register was
-therefore not taken into the design. Two more trials followed on branches, each laid out from the floorplan on
+design needs (15 to 35 ps of hold left at FF after routing). The register
+alone was therefore not taken into the design. Two more trials followed on branches, each laid out from the floorplan on
 the routed partition, with flat timing and the hold census:
 
 * Run ``hold-relief-trial`` raised the client inputs' minimum delay by a
@@ -246,9 +246,13 @@ timing. ``signoff run signoff/kinnow_qdrc.toml --only slack,electrical -j 4``
 on the top of ``margin-trial`` passed both checks: setup +41.7 ps at SS and
 hold +6.4 ps at FF in ``func`` (+220.4 and +6.4 ps in ``shift``), against
 +3.7 and +7.1 ps on the layout of this run. These trials ran after the closure run had started, on
-branches that are not part of the closure commit. Taking the port register and
-the relief into the design, with a new whole run of both levels, remains
-open.
+branches that are not part of the closure commit.
+
+The port register and the 20 ps relief were then taken into the design
+together, as commits ``7d74f85`` (RTL), ``7ed15b8`` (the client inputs' ECO
+margin) and ``b799cf5`` (the relief), whose RTL, constraints and flow are
+those of ``margin-trial``. The release run, a whole ``make signoff`` of both
+levels from a clean checkout, judges them; its record gives the figures.
 
 Hold buffers at the top
 -----------------------
@@ -302,7 +306,9 @@ Hold buffers at the top
      - 100%
 
 No hold cell stands on a path from the top into a partition. The largest
-group is the one of the setup finding above, and has the same cause and fix.
+group is the one of the setup finding above, and has the same cause and fix
+(in ``margin-trial``, no client input reaches an SRAM, and the top has 11,627
+hold cells, 7.62% of its cell area).
 The PHY inputs need their padding: the read data's minimum input delay is 0
 at the rclk pin, and the partition's capture registers see the read clock
 about 59 ps later at FF, with 10 ps of hold uncertainty. The candidate that

@@ -154,7 +154,7 @@ named in the last column.
      - 11,364.3
      - 2026-12-21-closure.rst
    * - hold-relief-trial
-     - branch from f6b1e07, not merged
+     - branch from f6b1e07; the relief is b799cf5 on main
      - kinnow_qdrc
      - client inputs' minimum delay relieved by 20 ps while repair before routing pads hold, laid out again, flat timing (30 ps: first global route one track over, stopped)
      - +8.8 (flat +2.2)
@@ -165,7 +165,7 @@ named in the last column.
      - 11,314.3
      - 2026-12-21-closure.rst
    * - margin-trial
-     - branch from f6b1e07, not merged
+     - branch from f6b1e07; its three commits are 7d74f85, 7ed15b8 and b799cf5 on main
      - kinnow_qdrc
      - port register and 20 ps relief together, laid out again, flat timing, sign-off ``--only slack,electrical`` (pass)
      - +49.3 (flat +47.3, +41.7 sign-off)
@@ -176,16 +176,49 @@ named in the last column.
      - 11,663.4
      - 2026-12-21-closure.rst
    * - port-register-trial
-     - branch from abbc0a6, not merged
+     - branch from abbc0a6; the same RTL and settings as 7d74f85 and 7ed15b8 on main
      - kinnow_qdrc
-     - client write data registered ahead of the staging SRAMs, laid out again, flat timing, sign-off ``--only slack,electrical``; not taken into the design
+     - client write data registered ahead of the staging SRAMs, laid out again, flat timing, sign-off ``--only slack,electrical``; taken into the design only with the relief (margin-trial)
      - +10.2 (+7.2 sign-off)
      - 0
      - +5.5 at FF (+5.7 sign-off)
      - 0
      - 0
      - 11,947.6
-     - 2026-12-21-closure.rst
+     - 2026-12-21-port-register.rst
+   * - release-attempt
+     - b799cf5
+     - both levels
+     - ``make release`` from a clean clone with an empty build: both levels laid out (partition identical to ``closure``, top identical to ``margin-trial``), flat timing; the sign-off command refused ``--record`` with ``--release`` at both levels; own checks 6 of 7 (``ir_targets`` had no sign-off run to read); hand-off 10 of 10
+     - +49.3 (flat +47.3)
+     - 0
+     - +6.3 at FF (flat +3.9)
+     - 0
+     - 0
+     - 11,663.4
+     - 2026-12-21-margin-signoff.rst
+   * - margin-signoff
+     - 6e1bb82 (layout of b799cf5)
+     - qdrc_channel
+     - ``make signoff`` on the build of ``release-attempt``, no stage rebuilt; whole sign-off with ``--record`` SIGNOFF PASS (27 checks)
+     - +56.0 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0
+     - 6,725.7
+     - 2026-12-21-margin-signoff.rst
+   * - margin-signoff
+     - 6e1bb82 (layout of b799cf5)
+     - kinnow_qdrc
+     - the same ``make signoff``: whole sign-off with ``--record`` SIGNOFF PASS (29 checks); own checks 7 of 7 pass
+     - +49.3 (+41.7 sign-off)
+     - 0
+     - +6.3 at FF (+6.4 sign-off)
+     - 0
+     - 0
+     - 11,663.4
+     - 2026-12-21-margin-signoff.rst
 
 Testbench runs
 ==============
@@ -235,3 +268,22 @@ Testbench runs
      - f3a039a
      - ``make handoff`` on the layout of runs ``top-grid`` and ``closure``
      - 10 of 10 view checks pass (2026-12-21-closure.rst)
+   * - bench-port-register
+     - branch from abbc0a6; the same RTL as 7d74f85 on main
+     - ``signoff run signoff/kinnow_qdrc.toml --only lock,design,bench,coverage,mutants -j 4``
+     - 12 of 12 runs pass; coverage 99.5% and 98.1%; mutants 29 of 30 and
+       19 of 20
+   * - ci-trial
+     - 28f4740
+     - ``.ci/run`` in a clean clone with an empty HOME
+     - 10 of 10 steps pass (a first try with the whole environment cleared
+       lost the machine's ``FLOW_HOME`` and failed 6 steps at synthesis)
+   * - handoff-modes
+     - 76fd24b
+     - the hand-off's view check with ``--checks-only`` on a copy of the views of ``release-attempt``
+     - 20 of 20 checks pass, TT and ``shift`` compared as well; with the SS
+       view given as TT, 4 fail (2026-12-21-margin-signoff.rst)
+   * - ci-trial
+     - 82eef92
+     - ``.ci/run`` in a clean clone with an empty HOME
+     - 10 of 10 steps pass
