@@ -182,19 +182,20 @@ top 2% from its M7 pins to every partition pin and SRAM.
    * - ``kinnow_qdrc``
      - 2%
      - 0.986% (estimate)
-     - 1.05% (estimate)
-     - ``top-grid``
+     - 1.03% (estimate)
+     - ``margin-signoff``
    * - Both levels
      - 3%
      - 1.34% (estimate)
-     - 1.36% (estimate)
-     - ``top-grid``
+     - 1.34% (estimate)
+     - ``margin-signoff``
 
 The figures count from the block's M7 pins held at the supply. The drop of your
 own grid down to those pins is not in them. The worst ``VDD`` node lies in the
 SRAM band, at ``g_client[10]``'s staging SRAM (6.9 mV). The drop analysis
 counts each SRAM at about 7.5 mW, more than the 2 mW that the specification
-counts, and its SRAM power rests on the typical view (run ``top-grid``). The
+counts, and its SRAM power rests on the typical view (run
+``margin-signoff``). The
 first grid of the top dropped 4.25% and 4.35% at the band (run
 ``top-routed``), and the grid as built replaced it.
 
@@ -279,26 +280,26 @@ port budget.
      - Run
    * - Mean arrival of the top's ``ck_core`` registers after the pin,
        flow's estimate after the clock tree
-     - 472.4
-     - 306.2
-     - ``top-grid``
+     - 486.1
+     - 316.6
+     - ``margin-signoff``
    * - Latest flop or SRAM of both levels after routing (limit 600)
-     - 505.1
-     - 314.0
-     - ``closure``
+     - 508.9
+     - 318.0
+     - ``margin-signoff``
    * - Skew outside the scheduled groups after routing, ``aclk`` registers
        included (limit 100)
-     - 62.8
-     - 36.0
-     - ``closure``
+     - 71.5
+     - 40.5
+     - ``margin-signoff``
    * - Mean arrival inside the partition, from its own pin
      - 181.6
      - 109.0
      - ``channel-resized``
 
 The port budgets assume that your registers on the far side of each
-``ck_core`` port are clocked at the block's mean arrival, about 472 ps after
-the pin at SS and 306 ps at FF. Any difference between your arrival and that
+``ck_core`` port are clocked at the block's mean arrival, about 486 ps after
+the pin at SS and 317 ps at FF. Any difference between your arrival and that
 moves from one side of each budget to the other. The block's Liberty views
 carry its inner clock latency, so your timing sees it from the pins.
 
@@ -321,13 +322,13 @@ they exchange data with.
      - Run
    * - Mean arrival of the ``aclk`` registers against the top's ``ck_core``
        registers, after routing
-     - +16.5
-     - -17.7
-     - ``closure``
+     - +46.7
+     - +0.2
+     - ``margin-signoff``
 
 The ``aclk`` balance is not a scheduled offset. The project's clock check
 holds the ``aclk`` registers, with every ``ck_core`` register outside the
-groups, to the skew target of 100 ps (62.8 ps at SS, 36.0 ps at FF).
+groups, to the skew target of 100 ps (71.5 ps at SS, 40.5 ps at FF).
 The constraints allow no offset between the two clocks at their pins. An offset
 that your tree leaves there comes out of the margin of the paths between
 ``aclk`` and ``ck_core``, which has not been measured on its own.
@@ -349,8 +350,8 @@ write side of the capture FIFO and two scan chains. Its crossings into
      - Run
    * - Insertion from the top's pin to the partition's registers at SS
        (limit 350)
-     - at most 111.0 ps
-     - ``top-grid``
+     - at most 111.1 ps
+     - ``margin-signoff``
    * - Skew inside the partition at SS (limit 80)
      - 3.9 ps
      - ``channel-resized``
@@ -367,13 +368,13 @@ still lie close to the ports:
   at FF, planned +40 and +20, run ``channel-resized``). They drive the
   partition's staging read request to the top, which is inside the block.
   The PHY outputs leave registers without offset.
-* The top clocks its 32 SRAMs early by plan (-60.8 ps at SS and -36.3 ps at
-  FF, planned -65 and -40, run ``top-grid``). The SRAMs are macros, not
-  registers, so this is no port register offset. Client write data
-  (``clP_req_wdata``) and the write enable formed from ``clP_req_valid`` and
-  ``clP_req_write`` go from the pins straight into the staging SRAM, so the
-  early clock comes out of their inside share of 455 ps. This is the top's
-  thinnest setup path (see `Known weaknesses`_).
+* The top clocks its 32 SRAMs early by plan (-62.2 ps at SS and -37.0 ps at
+  FF, planned -65 and -40, measured on the databases of run
+  ``margin-signoff``). The SRAMs are macros, not registers, so this is no
+  port register offset. No pin reaches an SRAM: client write data
+  (``clP_req_wdata``) goes into a register at the port, enabled by the
+  accepted write, and the staging SRAM is written from it one cycle later,
+  so the early clock takes nothing from a port budget.
 
 The groups, their paths and their measured values are given in "Kinnow-QDRC
 skew schedule".
@@ -559,15 +560,15 @@ chain 255 shifts on ``aclk``.
      - ``top-grid``, ``placement-depth8`` (read clocks)
    * - ``kinnow_qdrc``
      - 256
-     - 438
-     - 101,257
-     - 534
-     - ``top-grid``
+     - 471
+     - 102,281
+     - 567
+     - ``margin-signoff``
 
 The shift cycles are those of the project's shift simulation, which passes
-through every chain of both levels (run ``top-grid``). Shift setup at SS is
-+218.6 ps at the top (estimate) and +692.5 ps in the partition (runs
-``top-grid`` and ``channel-resized``). No test patterns have been generated.
+through every chain of both levels (run ``margin-signoff``). Shift setup at
+SS is +220.4 ps at the top (estimate) and +692.5 ps in the partition (run
+``margin-signoff``). No test patterns have been generated.
 
 
 PHY contract
@@ -716,9 +717,10 @@ Two checks are made on the collected views:
    the top's routed netlist, with the same direction and bus width, and no
    other pin.
 #. At each pin of the partition, its Liberty view agrees with flat timing
-   across both levels at SS and FF within a stated tolerance. Flat timing
-   links every copy of the partition from its routed netlist and parasitics,
-   so it is the standard that the view is held to.
+   across both levels within a stated tolerance, for setup and hold at SS,
+   TT and FF in both modes. Flat timing links every copy of the partition
+   from its routed netlist and parasitics, so it is the standard that the
+   view is held to.
 
 .. list-table::
    :header-rows: 1
@@ -734,30 +736,60 @@ Two checks are made on the collected views:
        and ranges
      - pass
    * - Partition Liberty against flat timing, worst slack through each of
-       6,176 partition pins, setup
+       6,176 partition pins in ``func``, setup
      - SS
-     - view less flat -6.1 to +1.3 ps, mean 1.42 ps
+     - view less flat -5.9 to +1.3 ps, mean 1.43 ps
+     - pass (10 ps)
+   * - The same, hold
+     - SS
+     - -1.7 to +2.9 ps, mean 1.10 ps
+     - pass (10 ps)
+   * - The same, setup
+     - TT
+     - -2.7 to +1.0 ps, mean 1.10 ps
+     - pass (10 ps)
+   * - The same, hold
+     - TT
+     - -1.8 to +2.4 ps, mean 0.81 ps
+     - pass (10 ps)
+   * - The same, setup
+     - FF
+     - -2.7 to +0.8 ps, mean 0.87 ps
      - pass (10 ps)
    * - The same, hold
      - FF
-     - view less flat -1.0 to +2.1 ps, mean 0.66 ps
+     - -1.0 to +2.1 ps, mean 0.66 ps
+     - pass (10 ps)
+   * - The same in ``shift``, 6,624 pins (the scan pins included), setup
+       and hold
+     - SS, TT, FF
+     - at most 2.9 ps apart, mean 0.66 to 1.42 ps
      - pass (10 ps)
 
 The tolerance of 10 ps is the constraints' hold uncertainty. The figures come
-from run ``handoff-trial``, on the layout of runs ``top-grid`` and
-``closure``. The eight ``phy_pe_n`` pins are reported and not judged. Their
-paths are bounded by a maximum delay without clock latency, and the view
-folds the partition's clock insertion into the pin's setup arc, so it gives
-them 143 ps more slack than flat timing. Flat timing stays their check. Both
-timings read the hand-off SDC of the top. Shift mode and TT are not compared.
+from run ``handoff-modes``: the views that ``make handoff`` collected from
+the layout of commit ``b799cf5`` (the databases of run ``margin-signoff``),
+checked by the hand-off check of commit ``76fd24b``. The check was seen
+to fail with the SS view given as the TT one (up to 166 ps apart). The eight
+``phy_pe_n`` pins are reported and not judged. Their paths are bounded by a
+maximum delay without clock latency, and the view folds the partition's
+clock insertion into the pin's setup arc, so it gives them 143 ps more slack
+than flat timing. Flat timing stays their check. Both timings read the
+hand-off SDC of the top, of the mode compared.
 
 
 What was run
 ============
 
-Run ``closure`` built both levels from synthesis with ``make signoff`` in a
-clean clone at commit ``db04abc``, ran the sign-off command on each and the
-project's own checks. Both levels gave SIGNOFF PASS, the partition with 27 checks and the top with 29, and the seven own checks passed. Release 1.0 has not been run yet.
+Run ``margin-signoff`` judged the design as it stands. Both levels were built
+from synthesis in a clean clone at commit ``b799cf5`` with an empty
+``build/`` (run ``release-attempt``), and ``make signoff`` then ran in that
+clone at commit ``6e1bb82``, which changes only the Makefile and the README,
+so no stage was built again. It ran the sign-off command on each level with
+``--record`` and the project's own checks. Both levels gave SIGNOFF PASS, the
+partition with 27 checks and the top with 29, and the seven own checks
+passed. Release 1.0, a run with ``--release`` at both levels from a clean
+checkout at the commit that holds this run's record, has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -767,47 +799,55 @@ project's own checks. Both levels gave SIGNOFF PASS, the partition with 27 check
      - ``qdrc_channel``
      - ``kinnow_qdrc``
    * - Whole sign-off run
-     - SIGNOFF PASS, 27 checks (``closure``)
-     - SIGNOFF PASS, 29 checks (``closure``)
+     - SIGNOFF PASS, 27 checks (``margin-signoff``)
+     - SIGNOFF PASS, 29 checks (``margin-signoff``)
    * - Setup at SS, ``func`` and ``shift``
-     - +56.0 ps, +692.5 ps (``closure``)
-     - +3.7 ps, +218.6 ps, estimate (``closure``)
+     - +56.0 ps, +692.5 ps (``margin-signoff``)
+     - +41.7 ps, +220.4 ps, estimate (``margin-signoff``)
    * - Hold at FF, TT and SS
-     - +8.6 ps at FF (``closure``)
-     - +7.1 ps, +16.1 ps, +28.0 ps, estimate (``closure``)
+     - +8.6 ps, +18.6 ps, +34.4 ps (``margin-signoff``)
+     - +6.4 ps, +12.4 ps, +19.7 ps, estimate (``margin-signoff``)
    * - Flat timing across both levels, both modes, SS and FF
      - Timed within the top
-     - No miss. Setup +1.7 ps at SS, hold +7.1 ps at FF. Across a
-       partition's edge +236.8 ps setup at SS and +10.3 ps hold at FF,
-       estimate (``closure``)
+     - No miss. Setup +47.3 ps at SS, hold +3.9 ps at FF. Across a
+       partition's edge +231.5 ps setup at SS and +15.9 ps hold at FF,
+       estimate (``margin-signoff``)
    * - Testbench, RTL and gate level
      - Pass, 17 of 17 bench items and 24 of 24 gate-level items
-       (``closure``)
-     - Pass, 32 of 32 bench items and 24 of 24 gate-level items (``closure``)
+       (``margin-signoff``)
+     - Pass, 32 of 32 bench items and 24 of 24 gate-level items
+       (``margin-signoff``)
    * - Coverage of lines and branches, mutants caught
-     - 99.3%, 99.4%; 100%, 100% (``closure``)
-     - 99.5%, 98.1%; 96.7%, 95% (``closure``)
+     - 99.3%, 99.4%; 100%, 100% (``margin-signoff``)
+     - 99.5%, 98.1%; 96.7%, 95% (``margin-signoff``)
    * - DRC, LVS
-     - Pass, pass (``closure``)
-     - Pass, pass (``closure``)
+     - Pass, pass (``margin-signoff``)
+     - Pass, pass (``margin-signoff``)
    * - Hold buffers (limit 8% and 10%), SLVT (limit 28%)
-     - 2.08%, 0.7% (``closure``)
-     - 8.54%, 2.2% (``closure``)
+     - 2.08%, 0.7% (``margin-signoff``)
+     - 7.62%, 2.9% (``margin-signoff``)
    * - Busy command slots, lowest of 16 ports (floor 94% at depth 8)
-     - 96.55% (``closure``)
-     - 96.55% (``closure``)
+     - 96.55% (``margin-signoff``)
+     - 96.55% (``margin-signoff``)
    * - Own checks (scan shift, known outputs, floorplan, clock, cell and IR
        targets)
-     - 7 of 7 pass for both levels (``closure``)
-     - 7 of 7 pass for both levels (``closure``)
+     - 7 of 7 pass for both levels (``margin-signoff``)
+     - 7 of 7 pass for both levels (``margin-signoff``)
+   * - Hand-off view checks
+     - 20 of 20 pass, SS, TT and FF in both modes (``handoff-modes``)
+     - The same checks
+
+Run ``closure`` (commit ``db04abc``) had passed the same whole sign-off
+before the client write data was registered, with +3.7 ps of setup at the
+top.
 
 Not run:
 
 * the release run (``signoff run --release`` at both levels) and ``make
-  handoff`` on its databases; the view checks ran on the same layout in run
-  ``handoff-trial``
+  handoff`` on its databases; the view checks ran on the views of the same
+  layout in runs ``release-attempt`` and ``handoff-modes``
 * timing with SRAM views at SS or FF, which the kit does not ship
-* flat timing at TT
+* flat timing at TT by the project's own script (the sign-off times TT)
 * test pattern generation, beyond the shift simulation through every chain
 * the block with a real PHY, whose part the testbench's device model plays
 * the drop of the chip's grid above M7 together with the block's
@@ -822,26 +862,26 @@ Known weaknesses
    * - Weakness
      - Figure
      - Run
-   * - The top's setup at SS on client write data into the staging SRAMs,
-       which are clocked 120 ps ahead of the port reference at SS and padded
-       for the SRAMs' 50 ps of hold at FF. A port register with less hold
-       repair before routing gave +47.3 ps in flat timing in a trial, which
-       is not yet in the design.
-     - +3.7 ps at sign-off, +1.7 ps in flat timing (estimate)
-     - ``closure``, ``margin-trial``
-   * - The top's hold at FF rests on the ECO's extra margins at the client
-       inputs and at the staging SRAMs' write clocks, found by flat timing
-     - +7.1 ps at FF (estimate)
-     - ``top-routed``, ``top-grid``
+   * - The top's hold at FF rests on the ECO's margins at the client inputs,
+       found by flat timing. The thinnest path runs from
+       ``cl6_req_addr[14]`` into the port's command register.
+     - +3.9 ps at FF in flat timing (estimate); +6.4 ps at sign-off, on a scan shift path between the AXI4-Lite registers
+     - ``margin-signoff``
+   * - The flow balances ``aclk`` against its 86 crossing registers on the
+       clock tree's estimate (-0.1 ps at SS). After routing the ``aclk``
+       registers lie 46.7 ps after the top's mean at SS, inside the skew
+       target but not where the flow put them.
+     - +46.7 ps at SS, +0.2 ps at FF; joint skew 71.5 and 40.5 ps
+     - ``margin-signoff``
    * - The workload figure rests on 4,000 measured cycles. The throughput
        model gives 96.69% over 150,000.
      - 96.55%
      - ``bench-depth8``
-   * - The top's own logic is 2.3 times its first estimate of 17,000 cells,
+   * - The top's own logic is 2.4 times its first estimate of 17,000 cells,
        and the partition 30,037 cells against 26,000. The specification's
-       size section now plans 39,000 and 30,000.
-     - 39,144 cells synthesized
-     - ``closure``
+       size section now plans 41,000 and 30,000.
+     - 41,239 cells synthesized
+     - ``margin-signoff``
    * - Two mutants of the top survive the testbench. One was proved to change
        no output at the ports. The other stays hidden only while every read
        returns within the PHY contract's 14 cycles, so a PHY that answers

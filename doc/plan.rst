@@ -95,11 +95,27 @@ Normal operation
 Requests and credits
 --------------------
 
-A client transfer is registered at the top. A write's data is written into the
-port's staging SRAM at a slot taken from a 64-entry free list. A read takes the
-next slot of the port's 64-entry reorder ring, and its tag is kept in a 64 x 6
-register array indexed by that slot. The top then sends the command (write,
-address, slot) to the channel.
+A client transfer is registered at the top. A write takes a slot from the
+port's 64-entry staging free list, and its data is written into the staging
+SRAM at that slot in the next cycle, from a data register behind the client
+pins and the command registers, which hold the write flag and slot. A read
+takes the next slot of the port's 64-entry reorder ring, and its tag is kept
+in a 64 x 6 register array indexed by that slot. The top then sends the
+command (write, address, slot) to the channel.
+
+The staging write is registered because the SRAMs are clocked early and their
+view asks for 50 ps of hold, so client data pins wired straight to the write
+port took hold cells at FF that cost setup at SS. The extra cycle is not seen
+at the ports. A write taken at edge T is in the SRAM at T+1. Its command is
+registered in the channel at T+1, enters its type FIFO at T+2 and the pick
+queue at T+3, so it is picked at the earliest in the cycle that ends at T+4,
+and the SRAM captures its staging read at T+5, the start of P+2. The write
+could come up to 3 cycles later and still precede the read. The slot belongs
+to the write from the transfer on, so the free list offers it to no other
+write while the data waits in the register, and it is freed only after the
+last replay that can read it. An assertion in the client port fails when a
+staging read names a slot whose write has been taken and is not yet in the
+SRAM.
 
 The channel registers each command at its edge and puts it into the FIFO of
 its type. The top sends a command only against a credit of that type. It holds
@@ -820,9 +836,10 @@ Size
 The first estimates were 26,000 cells for each partition and 17,000 for the
 top, about 225,000 placed instances in all. The routed design holds about
 390,000 instances without fill, and its planned size is corrected here from
-the counts of ``make size-census`` on the builds of runs ``channel-resized``
-and ``top-grid``. A gate is counted with the unit of the registers that it
-feeds.
+the counts of ``make size-census`` on the build of commit ``b799cf5`` (the
+databases of run ``margin-signoff``; the partition's equal those of run
+``channel-resized``). A gate is counted with the unit of the registers that
+it feeds.
 
 .. list-table:: Cells after synthesis, by unit
    :header-rows: 1
@@ -850,17 +867,18 @@ feeds.
      - 30,037
      -
    * - Top: 16 client ports
-     - 33,550
-     - 2,097 each, with 64 staging and reorder slots
+     - 34,579
+     - 2,161 each, with 64 staging and reorder slots and the write data
+       register
    * - Top: 8 error logs
-     - 4,194
+     - 4,221
      -
    * - Top: AXI4-Lite registers, resets and port gates
-     - 1,440
+     - 2,479
      - 40 macros (8 partitions, 32 SRAMs) included
    * - Top, total
-     - 39,184
-     - 39,144 cells and 40 macros
+     - 41,279
+     - 41,239 cells and 40 macros
 
 .. list-table:: Placed instances after routing, by kind, without fill
    :header-rows: 1
@@ -871,19 +889,19 @@ feeds.
      - Top
    * - Logic and registers (resized cells included)
      - 29,855
-     - 37,086
+     - 39,327
    * - Hold cells
      - 1,783
-     - 12,066
+     - 11,627
    * - Repair buffers
      - 1,625
-     - 20,391
+     - 20,113
    * - Port buffers
      - 829
-     - 5,810
+     - 5,659
    * - Clock tree and clock gates
      - 642
-     - 2,458
+     - 2,507
    * - Tie cells
      - 1
      - 2,113
@@ -895,18 +913,19 @@ feeds.
      - 40
    * - Total
      - 36,540
-     - 98,433
+     - 99,855
 
 The corrected plan is 30,000 cells synthesized and 36,500 placed instances
-for each partition (taps included), and 39,000 cells synthesized and 98,500
-placed instances at the top, so 390,000 placed instances in all with the
-eight partitions. The top's own logic is 2.3 times its first estimate, since
+for each partition (taps included), and 41,000 cells synthesized and 100,000
+placed instances at the top, so 392,000 placed instances in all with the
+eight partitions. The top's own logic is 2.4 times its first estimate, since
 each client port keeps the tag, status and done mark of 64 slots in
-registers. Its placed count is 2.5 times its synthesized count, because the
+registers, and registers its write data ahead of the staging SRAM. Its placed count is 2.5 times its synthesized count, because the
 top also holds the port buffers of every pin, the repair buffers of the long
 wires between the north strip, the SRAM band and the partitions, the hold
-cells of the SRAM inputs and client pins, and the well taps of a die that is
-mostly rows between the macros.
+cells of the client pins and the PHY inputs, and the well taps of a die that is
+mostly rows between the macros. The write data registers added 2,095 cells
+to the top (run ``closure``: 39,144 synthesized, 98,433 placed).
 
 Floorplan
 =========

@@ -212,7 +212,9 @@ register outside the groups, to the specification's skew target of 100 ps.
        staging read data toward the partitions and the reorder read data
        toward the client response registers), whose clock-to-output is long.
        It eases hold and costs setup on the paths into the SRAMs, whose view
-       asks for 50 ps of hold at every corner.
+       asks for 50 ps of hold at every corner. Every path into an SRAM starts
+       at a register: the client write data is registered at the port and
+       written one cycle later, so no client pin reaches a write port.
    * - Each partition's registers against the top's registers
      - none, held to the skew target
      - 15 ``BUFx16f_ASAP7_75t_L`` cells in all, in front of the partitions'
@@ -241,7 +243,7 @@ at SS and FF. It fails when a scheduled offset lies more than 20 ps from its
 plan or above 150 ps, or when the skew of every ``ck_core`` register outside
 the groups of both levels, the ``aclk`` registers included, exceeds 100 ps.
 The table is its output (``build/checks/clocks/skew_schedule.rst``) on the
-databases of run ``closure``. The partition's issue group is measured within
+databases that run ``margin-signoff`` judged, built at commit ``b799cf5``. The partition's issue group is measured within
 the partition, from its clock pin; the top's figures count from the top's
 ``ck_core`` pin.
 
@@ -255,20 +257,24 @@ the partition, from its clock pin; the top's figures count from the top's
      - ``ck_core`` skew outside groups, ``aclk`` included (ps)
      - Partition balances (ps)
    * - SS
-     - 505.1
-     - 62.8
-     - +0.0 to +22.4
+     - 508.9
+     - 71.5
+     - +6.3 to +26.4
    * - FF
-     - 314.0
-     - 36.0
-     - -5.3 to +5.7
+     - 318.0
+     - 40.5
+     - -3.7 to +8.7
 
 After the clock tree (stage ``9_skew``) the flow estimated the partitions'
-balances at -8.3 to +7.3 ps at SS and the ``aclk`` registers at -7.6 ps at SS
-and -39.8 ps at FF against their 86 crossing registers. Routing moved the
-partitions' balances by up to 22 ps at SS, because the flow's estimate of the
-top's clock wires differs from their extraction. The routed figures are the
-ones that count.
+balances at -7.9 to +8.9 ps at SS, and the ``aclk`` registers at -0.1 ps at SS
+and -39.3 ps at FF against their 86 crossing registers. After routing the
+clock check measures the partitions' balances at +6.3 to +26.4 ps at SS and
+the ``aclk`` registers at +46.7 ps at SS and +0.2 ps at FF against the top's
+registers, because the flow's estimate of the top's clock wires differs from
+their extraction and the crossing registers are not the top's mean. The routed
+figures are the ones that count, and they keep the joint skew within the
+target (71.5 ps at SS, 40.5 ps at FF). On the layout of run ``closure`` the
+same figures were +0.0 to +22.4 ps, and +16.5 and -17.7 ps.
 
 
 Sign-off

@@ -12,10 +12,12 @@ SRAMs, an error log for each channel and the AXI4-Lite registers.
 
 <img src="doc/images/kinnow_qdrc_routed_small.png" alt="Top level after routing" width="800">
 
-The routed top of run `closure`: the eight partitions along the south edge,
-the SRAM band with each client port's logic between its staging and reorder
-SRAM, and the client strip on the north edge (supply straps and the chip's M7
-tracks left out). The partition is drawn in `doc/images/qdrc_channel_routed.png`.
+The routed top of commit `b799cf5`, signed off in run `margin-signoff`: the
+eight partitions along the south edge, the SRAM band with each client port's
+logic between its staging and reorder SRAM, and the client strip on the north
+edge (supply straps and the chip's M7 tracks left out), drawn by `make
+routed-picture-top` at 4,000 px and scaled down. The partition is drawn in
+`doc/images/qdrc_channel_routed.png`.
 
 The chip team's guide is `doc/integration.rst`. The specification is
 `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the
@@ -24,60 +26,72 @@ named in `tools/README.rst`.
 
 ## Status
 
-Both levels are **signed off**. Run `closure` built them from synthesis with
-`make signoff` in a clean clone at commit `db04abc`, with an empty `build/`:
-the sign-off command gave SIGNOFF PASS for `qdrc_channel` (27 checks) and for
-`kinnow_qdrc` (29 checks), and the project's own checks passed, 7 of 7
-(`runs/2026-12-21-closure.rst`). The RTL is frozen at commit `57094e5`.
-Release 1.0, whose run adds `signoff run --release` at both levels and the
-hand-off views from its databases, has not been made yet.
-Each figure below names its run and commit; `runs/README.rst` lists every run.
+Both levels are **signed off**; release 1.0 has **not** been made yet.
+
+Run `margin-signoff` judged the design as it stands: the layout of both
+levels was built from synthesis in a clean clone at commit `b799cf5` with an
+empty `build/`, and `make signoff` then ran in that clone at commit
+`6e1bb82`, which changes only the Makefile and this file, so no stage was
+built again. The sign-off command gave SIGNOFF PASS for `qdrc_channel` (27
+checks) and for `kinnow_qdrc` (29 checks), and the project's own checks passed, 7 of 7
+(`runs/2026-12-21-margin-signoff.rst`). The run wrote the record
+`runs/signoff.csv` that a release run compares its figures with.
+
+The release run, `make release` (the sign-off command with `--release` at
+both levels, then `make handoff`) from a clean checkout at the commit that
+holds that record (`51f3436` or later), is the one step of release 1.0 still
+open.
+
+Each figure below names its run and commit; `runs/README.rst` lists every
+run. The partition's layout has been the same since run `channel-resized`.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Whole sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `closure` (`db04abc`) |
-| Whole sign-off run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `closure` (`db04abc`) |
-| Own checks | all pass | 7 of 7 pass | `closure` (`db04abc`) |
-| Outline | partition 11,400 to 11,630 um2, top 177,700 to 181,300 um2, about 3:1 | 81.540 x 141.210 um (11,514.3 um2); 755.460 x 237.600 um (179,497.3 um2), 3.18:1 | `closure` (`db04abc`) |
-| Busy command slots per device port, uniform random addresses, half reads | 94% at `QUEUE_DEPTH` 8 (97% from 16 up) | 96.55% lowest of 16 ports (model: 96.69%) | `closure` (`db04abc`) |
-| Testbench at both levels | every run passes | 12 of 12 runs; gate level 24 of 24 at each level | `closure` (`db04abc`) |
-| Coverage, mutants (partition) | 90% of lines and branches; 85% and 70% caught | 99.3%, 99.4%; 100%, 100% | `closure` (`db04abc`) |
-| Coverage, mutants (top) | as above | 99.5%, 98.1%; 96.7%, 95% | `closure` (`db04abc`) |
-| Partition cells | 26,000 estimated (30,000 in the corrected plan), at most 78,000 synthesized | 30,037 synthesized, 36,540 placed instances with taps | `closure` (`db04abc`) |
-| Top cells (own logic) | 17,000 estimated (39,000 in the corrected plan), at most 51,000 synthesized | 39,144 synthesized, 98,433 placed instances with taps and macros | `closure` (`db04abc`) |
-| Partition setup at SS 0.63 V 100 C, 5% OCV, routed | no violation in either mode | +56.0 ps func, +692.5 ps shift | `closure` (`db04abc`) |
-| Partition hold at SS and FF, routed | no violation in either mode | +8.6 ps | `closure` (`db04abc`) |
-| Top setup at SS, routed | no violation in either mode | +3.7 ps func, +218.6 ps shift (sign-off); +9.8 ps in the flow | `closure` (`db04abc`) |
-| Top hold at SS and FF, routed | no violation in either mode | +7.1 ps at FF, +28.0 ps at SS (sign-off); +7.1 ps in the flow | `closure` (`db04abc`) |
-| Flat timing across both levels, both modes | no violation | setup +1.7 ps at SS, hold +7.1 ps at FF; +10.3 ps hold across a partition's edge | `closure` (`db04abc`) |
-| Partition utilization | 58% | 58.0% placed | `closure` (`db04abc`) |
-| Channels between partitions | at most 12 um | 11.772 um | `closure` (`db04abc`) |
-| M7 tracks left to the chip | a third | 33.58% | `closure` (`db04abc`) |
-| ck_core insertion across both levels, skew outside groups (`aclk` included) | at most 600 ps, 100 ps | 505.1 ps, 62.8 ps at SS; 314.0 ps, 36.0 ps at FF | `closure` (`db04abc`) |
-| rclk insertion and skew | 350 ps, 80 ps | at most 111.0 ps at SS; 3.9 ps in the partition | `closure` (`db04abc`) |
-| Scheduled offsets, measured after routing | within 20 ps of plan, at most 150 ps | issue +39.9 ps at SS and +21.9 ps at FF (plan +40, +20); SRAMs -60.8 and -36.3 ps (plan -65, -40) | `closure` (`db04abc`) |
-| Hold buffers | under 8% (partition), 10% (top) | 2.08%, 8.54% of cell area | `closure` (`db04abc`) |
-| SLVT share | at most 28% | 0.7% partition, 2.2% top | `closure` (`db04abc`) |
-| Static IR drop (each SRAM at about 7.5 mW, its model's own power plus the configured 2 mW; the specification counts 2 mW) | 1% partition, 2% top, 3% a rail | 0.35% partition; top 0.99% (VDD) and 1.05% (VSS); 1.34% and 1.36% a rail | `closure` (`db04abc`) |
-| Power at the sign-off's workload | none set | 17.7 mW partition, 413.4 mW (partitions included) top | `closure` (`db04abc`) |
-| DRC, LVS | no error beyond a stock block's | partition pass, pass; top pass, pass | `closure` (`db04abc`) |
-| Scan chains | at most 600 flops, one clock each | longest 405 (partition), 438 (top); the shift simulation passes through all 28 and 256 | `closure` (`db04abc`) |
-| Hand-off views | ports as the netlist; partition view within 10 ps of flat timing | 10 of 10 checks pass; at most 6.1 ps (setup, SS) and 2.1 ps (hold, FF) | `handoff-trial` (`f3a039a`) |
+| Whole sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `margin-signoff` (`b799cf5`) |
+| Whole sign-off run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `margin-signoff` (`b799cf5`) |
+| Own checks | all pass | 7 of 7 pass | `margin-signoff` (`b799cf5`) |
+| Outline | partition 11,400 to 11,630 um2, top 177,700 to 181,300 um2, about 3:1 | 81.540 x 141.210 um (11,514.3 um2); 755.460 x 237.600 um (179,497.3 um2), 3.18:1 | `margin-signoff` (`b799cf5`) |
+| Busy command slots per device port, uniform random addresses, half reads | 94% at `QUEUE_DEPTH` 8 (97% from 16 up) | 96.55% lowest of 16 ports (model: 96.69%) | `margin-signoff` (`b799cf5`) |
+| Testbench at both levels | every run passes | 12 of 12 runs; gate level 24 of 24 at each level | `margin-signoff` (`b799cf5`) |
+| Coverage, mutants (partition) | 90% of lines and branches; 85% and 70% caught | 99.3%, 99.4%; 100%, 100% | `margin-signoff` (`b799cf5`) |
+| Coverage, mutants (top) | as above | 99.5%, 98.1%; 96.7%, 95% | `margin-signoff` (`b799cf5`) |
+| Partition cells | 26,000 estimated (30,000 in the corrected plan), at most 78,000 synthesized | 30,037 synthesized, 36,540 placed instances with taps | `margin-signoff` (`b799cf5`) |
+| Top cells (own logic) | 17,000 estimated (41,000 in the corrected plan), at most 51,000 synthesized | 41,239 synthesized, 99,855 placed instances with taps and macros | `margin-signoff` (`b799cf5`) |
+| Partition setup at SS 0.63 V 100 C, 5% OCV, routed | no violation in either mode | +56.0 ps func, +692.5 ps shift | `margin-signoff` (`b799cf5`) |
+| Partition hold at SS and FF, routed | no violation in either mode | +8.6 ps | `margin-signoff` (`b799cf5`) |
+| Top setup at SS, routed | no violation in either mode | +41.7 ps func, +220.4 ps shift (sign-off); +49.3 ps in the flow | `margin-signoff` (`b799cf5`) |
+| Top hold at SS and FF, routed | no violation in either mode | +6.4 ps at FF, +12.4 ps at TT, +19.7 ps at SS (sign-off); +6.3 ps in the flow | `margin-signoff` (`b799cf5`) |
+| Flat timing across both levels, both modes | no violation | setup +47.3 ps at SS (inside a partition), hold +3.9 ps at FF; +15.9 ps hold across a partition's edge | `margin-signoff` (`b799cf5`) |
+| Partition utilization | 58% | 58.0% placed | `margin-signoff` (`b799cf5`) |
+| Channels between partitions | at most 12 um | 11.772 um | `margin-signoff` (`b799cf5`) |
+| M7 tracks left to the chip | a third | 33.58% | `margin-signoff` (`b799cf5`) |
+| ck_core insertion across both levels, skew outside groups (`aclk` included) | at most 600 ps, 100 ps | 508.9 ps, 71.5 ps at SS; 318.0 ps, 40.5 ps at FF | `margin-signoff` (`b799cf5`) |
+| rclk insertion and skew | 350 ps, 80 ps | at most 111.1 ps at SS; 3.9 ps in the partition | `margin-signoff` (`b799cf5`) |
+| Scheduled offsets, measured after routing | within 20 ps of plan, at most 150 ps | issue +39.9 ps at SS and +21.9 ps at FF (plan +40, +20); SRAMs -62.2 and -37.0 ps (plan -65, -40) | `margin-signoff` (`b799cf5`) |
+| Hold buffers | under 8% (partition), 10% (top) | 2.08%, 7.62% of cell area | `margin-signoff` (`b799cf5`) |
+| SLVT share | at most 28% | 0.7% partition, 2.9% top | `margin-signoff` (`b799cf5`) |
+| Static IR drop (each SRAM at about 7.5 mW, its model's own power plus the configured 2 mW; the specification counts 2 mW) | 1% partition, 2% top, 3% a rail | 0.35% partition; top 0.99% (VDD) and 1.03% (VSS); 1.34% and 1.34% a rail | `margin-signoff` (`b799cf5`) |
+| Power at the sign-off's workload | none set | 17.7 mW partition, 413.6 mW (partitions included) top | `margin-signoff` (`b799cf5`) |
+| DRC, LVS | no error beyond a stock block's | partition pass, pass; top pass, pass | `margin-signoff` (`b799cf5`) |
+| Scan chains | at most 600 flops, one clock each | longest 405 (partition), 471 (top); the shift simulation passes through all 28 and 256 | `margin-signoff` (`b799cf5`) |
+| Hand-off views | ports as the netlist; partition view within 10 ps of flat timing | 20 of 20 checks pass; at most 5.9 ps (setup at SS) and 2.9 ps elsewhere, SS, TT and FF in both modes | `handoff-modes` (`76fd24b`, views of `b799cf5`) |
 
-The routed layouts of run `closure` are byte for byte those of runs
-`channel-resized` and `top-grid` (DEF, netlist, parasitics, timing views; the
-GDS differ only in timestamps). Commits after `db04abc` change no input of
-the layout or of the sign-off: they add reports, the hand-off, documents and
-a GDS writer without timestamps.
+Run `closure` (commit `db04abc`) had signed off the design before the client
+write data was registered: SIGNOFF PASS at both levels, with 3.7 ps of setup
+at the top (`runs/2026-12-21-closure.rst`).
 
 ## What is closed and what is open
 
 Closed:
-- the whole sign-off of both levels from a clean checkout at one commit
-  (run `closure`), with every own check passing: scan shift through every
-  chain, known outputs after reset, and the floorplan (frozen outlines, area
-  goals, 3:1), clock (insertion, skew, scheduled offsets and the `aclk` and
-  partition balances after routing), cell and IR targets;
+- the whole sign-off of both levels (run `margin-signoff`), with every own
+  check passing: scan shift through every chain, known outputs after reset,
+  and the floorplan (frozen outlines, area goals, 3:1), clock (insertion,
+  skew, scheduled offsets and the `aclk` and partition balances after
+  routing), cell and IR targets;
+- the top's thin setup margin, fixed at its cause: the client write data is
+  registered ahead of the staging SRAMs, and the client inputs' hold is
+  repaired on the routed wires rather than before routing (commits `7d74f85`,
+  `7ed15b8`, `b799cf5`; the reason is in `runs/2026-12-21-closure.rst`);
 - the specification (`doc/plan.rst`, with the frozen outlines and the size
   corrected from the cell census), the interface (`doc/interface.rst`), the
   review table (`doc/design_review.rst`), the skew schedule of both levels
@@ -85,39 +99,30 @@ Closed:
   integration notes (`doc/integration.rst`);
 - the reference model and its 154 tests, and the two Murphi models with their
   counterexamples (`make model`);
-- the RTL of both levels, frozen, and the self-checking testbench of 12 runs,
-  passing at both levels and at gate level, with coverage and mutants in CI;
+- the RTL of both levels and the self-checking testbench of 12 runs, passing
+  at both levels and at gate level, with coverage and mutants in CI;
 - constraints by mode, synthesis, floorplan, pins, power grid, scan, placement,
   clock trees, skew schedule, routing, ECO, GDS and views of both levels, and
   flat timing across both levels;
 - the hand-off (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist,
   SPEF and SDC by mode of both levels with a manifest, and its view checks,
-  which passed on the layout of run `closure` (run `handoff-trial`);
-- the findings on the thin top margins, the hold cells, `aclk`, the sizes and
-  the SRAM power, each answered in `runs/2026-12-21-closure.rst`.
+  now at every corner in both modes (run `handoff-modes`);
+- the closure findings on the top's margins, the hold cells, `aclk`, the
+  sizes and the SRAM power, each answered in `runs/2026-12-21-closure.rst`.
 
 Open:
-- release 1.0: `make signoff` at the release commit with `signoff run
-  --release` at both levels, and `make handoff` from its databases;
-- the fix of the top's thin setup margin at its cause. A port register in
-  front of the staging SRAMs together with 20 ps less hold repair on the
-  client inputs before routing gave +41.7 ps setup and +6.4 ps hold in
-  sign-off's slack check and 11,627 hold cells (7.62%) in a trial on a branch
-  (run `margin-trial`); it is not in the design, and taking it in needs a new
-  whole run of both levels.
+- release 1.0: `make release` from a clean checkout at a commit that holds
+  the record of run `margin-signoff` (`51f3436` or later);
 - `signoff/pending` lists nothing.
 
 Known weaknesses:
-- the top's setup at SS has 3.7 ps left at sign-off (1.7 ps in flat timing),
-  on client write data into the staging SRAMs, which are clocked 120 ps ahead
-  of the port reference at SS and padded for the SRAM's 50 ps of hold at FF;
-  the hold repair before routing padded these inputs about 40 ps more than
-  the routed design needs. A port register alone moved the worst path to
-  another client input at +7.2 ps and raised the hold cells to 9.41% (run
-  `port-register-trial`); with 20 ps less hold repair before routing as well,
-  the trial reached +41.7 ps (run `margin-trial`), not yet in the design;
-- the top's hold at FF rests on ECO margins at the client inputs and the
-  staging SRAMs, found by flat timing;
+- the top's hold at FF is thin and rests on the ECO's margins, found by
+  flat timing: +6.4 ps at sign-off (a scan shift path between the AXI4-Lite
+  registers) and +3.9 ps in flat timing (from `cl6_req_addr[14]` into the
+  port's command register);
+- after routing the `aclk` registers lie 46.7 ps after the top's mean at SS,
+  where the flow balanced them to -0.1 ps on the clock tree's estimate; the
+  joint skew, 71.5 ps, is within the target;
 - the workload figure (96.55%) rests on 4,000 measured cycles; the model gives
   96.69% over 150,000;
 - two surviving mutants of the top's draw are not visible at its ports, one
@@ -141,7 +146,7 @@ the step each runs. `make model` also needs Debian's `rumur`.
 | `make place-channel`, `make place-top` | synthesis through detailed placement of each level |
 | `make channel`, `make top` | each level through routing, GDS and views; `make top` also runs flat timing |
 | `make signoff` | both levels from synthesis to GDS, the sign-off command on each with `--record` (the top laid out while the partition's run goes on), and the project's own checks |
-| `make release` | the release run: `make signoff` with `--release` at both levels, then `make handoff` |
+| `make release` | the release run: `make signoff` with `--release` at both levels, which compares its figures with the committed record of an earlier `make signoff`, then `make handoff` |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, with their manifest and view checks |
 | `make size-census`, `make hold-census-top` | cells by unit and kind, and the top's hold cells by the ends they pad |
 | `make own-checks` | the project's own checks alone, on what `build/` holds |
