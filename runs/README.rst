@@ -6,6 +6,37 @@ One row for each run that decided something. Times are at SS (0.63 V, 100 C)
 with 5% OCV; "ideal" means before the clock tree. Each run's record is the file
 named in the last column.
 
+The runs of 2026-12-21 from ``port-register-trial`` to the CI trial at
+``82eef92`` name commits that are not in this history: their changes stand
+in the commits below, and run ``release`` laid both levels out again from
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit named by the runs
+     - Its change
+     - Commit in this history
+   * - ``7d74f85``
+     - client write data registered ahead of the staging SRAM
+     - ``b28d2c6``
+   * - ``7ed15b8``, ``b799cf5``
+     - the ECO's input hold margin on the write data; the 20 ps hold relief
+       before routing
+     - ``a51d2f9`` (one commit)
+   * - ``6e1bb82``
+     - ``make release`` with the release bars alone
+     - ``f07462c``
+   * - ``76fd24b``
+     - the hand-off's view check at three corners in both modes
+     - ``1b08ea3``
+   * - ``28f4740``, ``51f3436``
+     - run records and the record ``runs/signoff.csv``
+     - ``5b5039e`` (one commit)
+   * - ``82eef92``
+     - the README and documents at run ``margin-signoff``
+     - ``e4ea1a7``
+
 .. list-table::
    :header-rows: 1
 
@@ -219,6 +250,28 @@ named in the last column.
      - 0
      - 11,663.4
      - 2026-12-21-margin-signoff.rst
+   * - release
+     - e4ea1a7
+     - qdrc_channel
+     - release 1.0: ``make release`` from a clean clone with an empty build: laid out again, the same figures as ``closure``; whole sign-off with ``--release`` SIGNOFF PASS (28 checks, the record check included)
+     - +56.0 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0
+     - 6,725.7
+     - 2026-12-21-release.rst
+   * - release
+     - e4ea1a7
+     - kinnow_qdrc
+     - the same ``make release``: laid out again, the same figures and pictures as ``margin-signoff``; flat timing; whole sign-off with ``--release`` SIGNOFF PASS (30 checks); own checks 7 of 7; hand-off 20 of 20
+     - +49.3 (flat +47.3, +41.7 sign-off)
+     - 0
+     - +6.3 at FF (flat +3.9, +6.4 sign-off)
+     - 0
+     - 0
+     - 11,663.4
+     - 2026-12-21-release.rst
 
 Testbench runs
 ==============
@@ -287,3 +340,7 @@ Testbench runs
      - 82eef92
      - ``.ci/run`` in a clean clone with an empty HOME
      - 10 of 10 steps pass
+   * - ci-trial
+     - e4ea1a7
+     - ``.ci/run`` in a clean clone with an empty HOME, at low priority beside run ``release``
+     - 10 of 10 steps pass in 31 minutes (2026-12-21-release.rst)
