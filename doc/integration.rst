@@ -183,19 +183,19 @@ top 2% from its M7 pins to every partition pin and SRAM.
      - 2%
      - 0.986% (estimate)
      - 1.03% (estimate)
-     - ``margin-signoff``
+     - ``release``
    * - Both levels
      - 3%
      - 1.34% (estimate)
      - 1.34% (estimate)
-     - ``margin-signoff``
+     - ``release``
 
 The figures count from the block's M7 pins held at the supply. The drop of your
 own grid down to those pins is not in them. The worst ``VDD`` node lies in the
 SRAM band, at ``g_client[10]``'s staging SRAM (6.9 mV). The drop analysis
 counts each SRAM at about 7.5 mW, more than the 2 mW that the specification
 counts, and its SRAM power rests on the typical view (run
-``margin-signoff``). The
+``release``). The
 first grid of the top dropped 4.25% and 4.35% at the band (run
 ``top-routed``), and the grid as built replaced it.
 
@@ -282,16 +282,16 @@ port budget.
        flow's estimate after the clock tree
      - 486.1
      - 316.6
-     - ``margin-signoff``
+     - ``release``
    * - Latest flop or SRAM of both levels after routing (limit 600)
      - 508.9
      - 318.0
-     - ``margin-signoff``
+     - ``release``
    * - Skew outside the scheduled groups after routing, ``aclk`` registers
        included (limit 100)
      - 71.5
      - 40.5
-     - ``margin-signoff``
+     - ``release``
    * - Mean arrival inside the partition, from its own pin
      - 181.6
      - 109.0
@@ -324,7 +324,7 @@ they exchange data with.
        registers, after routing
      - +46.7
      - +0.2
-     - ``margin-signoff``
+     - ``release``
 
 The ``aclk`` balance is not a scheduled offset. The project's clock check
 holds the ``aclk`` registers, with every ``ck_core`` register outside the
@@ -351,7 +351,7 @@ write side of the capture FIFO and two scan chains. Its crossings into
    * - Insertion from the top's pin to the partition's registers at SS
        (limit 350)
      - at most 111.1 ps
-     - ``margin-signoff``
+     - ``release``
    * - Skew inside the partition at SS (limit 80)
      - 3.9 ps
      - ``channel-resized``
@@ -370,7 +370,7 @@ still lie close to the ports:
   The PHY outputs leave registers without offset.
 * The top clocks its 32 SRAMs early by plan (-62.2 ps at SS and -37.0 ps at
   FF, planned -65 and -40, measured on the databases of run
-  ``margin-signoff``). The SRAMs are macros, not registers, so this is no
+  ``release``). The SRAMs are macros, not registers, so this is no
   port register offset. No pin reaches an SRAM: client write data
   (``clP_req_wdata``) goes into a register at the port, enabled by the
   accepted write, and the staging SRAM is written from it one cycle later,
@@ -563,12 +563,12 @@ chain 255 shifts on ``aclk``.
      - 471
      - 102,281
      - 567
-     - ``margin-signoff``
+     - ``release``
 
 The shift cycles are those of the project's shift simulation, which passes
-through every chain of both levels (run ``margin-signoff``). Shift setup at
+through every chain of both levels (run ``release``). Shift setup at
 SS is +220.4 ps at the top (estimate) and +692.5 ps in the partition (run
-``margin-signoff``). No test patterns have been generated.
+``release``). No test patterns have been generated.
 
 
 PHY contract
@@ -767,10 +767,10 @@ Two checks are made on the collected views:
      - pass (10 ps)
 
 The tolerance of 10 ps is the constraints' hold uncertainty. The figures come
-from run ``handoff-modes``: the views that ``make handoff`` collected from
-the layout of commit ``b799cf5`` (the databases of run ``margin-signoff``),
-checked by the hand-off check of commit ``76fd24b``. The check was seen
-to fail with the SS view given as the TT one (up to 166 ps apart). The eight
+from run ``release``: the views that ``make handoff`` collected from the
+databases that the run signed off (release 1.0, commit ``e4ea1a7``). The
+check was seen to fail with the SS view given as the TT one (up to 166 ps
+apart, run ``handoff-modes``). The eight
 ``phy_pe_n`` pins are reported and not judged. Their paths are bounded by a
 maximum delay without clock latency, and the view folds the partition's
 clock insertion into the pin's setup arc, so it gives them 143 ps more slack
@@ -781,15 +781,13 @@ hand-off SDC of the top, of the mode compared.
 What was run
 ============
 
-Run ``margin-signoff`` judged the design as it stands. Both levels were built
-from synthesis in a clean clone at commit ``b799cf5`` with an empty
-``build/`` (run ``release-attempt``), and ``make signoff`` then ran in that
-clone at commit ``6e1bb82``, which changes only the Makefile and the README,
-so no stage was built again. It ran the sign-off command on each level with
-``--record`` and the project's own checks. Both levels gave SIGNOFF PASS, the
-partition with 27 checks and the top with 29, and the seven own checks
-passed. Release 1.0, a run with ``--release`` at both levels from a clean
-checkout at the commit that holds this run's record, has not been made yet.
+Run ``release`` made release 1.0 at commit ``e4ea1a7``. ``make release``
+in a clean clone with an empty ``build/`` built both levels from synthesis,
+ran flat timing, the sign-off command on each level with ``--release``, the
+project's own checks and ``make handoff``. Both levels gave SIGNOFF PASS,
+the partition with 28 checks and the top with 30, each with its main figures
+equal to the record of run ``margin-signoff``; the seven own checks and the
+20 hand-off checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -799,42 +797,42 @@ checkout at the commit that holds this run's record, has not been made yet.
      - ``qdrc_channel``
      - ``kinnow_qdrc``
    * - Whole sign-off run
-     - SIGNOFF PASS, 27 checks (``margin-signoff``)
-     - SIGNOFF PASS, 29 checks (``margin-signoff``)
+     - SIGNOFF PASS with the release bars, 28 checks (``release``)
+     - SIGNOFF PASS with the release bars, 30 checks (``release``)
    * - Setup at SS, ``func`` and ``shift``
-     - +56.0 ps, +692.5 ps (``margin-signoff``)
-     - +41.7 ps, +220.4 ps, estimate (``margin-signoff``)
+     - +56.0 ps, +692.5 ps (``release``)
+     - +41.7 ps, +220.4 ps, estimate (``release``)
    * - Hold at FF, TT and SS
-     - +8.6 ps, +18.6 ps, +34.4 ps (``margin-signoff``)
-     - +6.4 ps, +12.4 ps, +19.7 ps, estimate (``margin-signoff``)
+     - +8.6 ps, +18.6 ps, +34.4 ps (``release``)
+     - +6.4 ps, +12.4 ps, +19.7 ps, estimate (``release``)
    * - Flat timing across both levels, both modes, SS and FF
      - Timed within the top
      - No miss. Setup +47.3 ps at SS, hold +3.9 ps at FF. Across a
        partition's edge +231.5 ps setup at SS and +15.9 ps hold at FF,
-       estimate (``margin-signoff``)
+       estimate (``release``)
    * - Testbench, RTL and gate level
      - Pass, 17 of 17 bench items and 24 of 24 gate-level items
-       (``margin-signoff``)
+       (``release``)
      - Pass, 32 of 32 bench items and 24 of 24 gate-level items
-       (``margin-signoff``)
+       (``release``)
    * - Coverage of lines and branches, mutants caught
-     - 99.3%, 99.4%; 100%, 100% (``margin-signoff``)
-     - 99.5%, 98.1%; 96.7%, 95% (``margin-signoff``)
+     - 99.3%, 99.4%; 100%, 100% (``release``)
+     - 99.5%, 98.1%; 96.7%, 95% (``release``)
    * - DRC, LVS
-     - Pass, pass (``margin-signoff``)
-     - Pass, pass (``margin-signoff``)
+     - Pass, pass (``release``)
+     - Pass, pass (``release``)
    * - Hold buffers (limit 8% and 10%), SLVT (limit 28%)
-     - 2.08%, 0.7% (``margin-signoff``)
-     - 7.62%, 2.9% (``margin-signoff``)
+     - 2.08%, 0.7% (``release``)
+     - 7.62%, 2.9% (``release``)
    * - Busy command slots, lowest of 16 ports (floor 94% at depth 8)
-     - 96.55% (``margin-signoff``)
-     - 96.55% (``margin-signoff``)
+     - 96.55% (``release``)
+     - 96.55% (``release``)
    * - Own checks (scan shift, known outputs, floorplan, clock, cell and IR
        targets)
-     - 7 of 7 pass for both levels (``margin-signoff``)
-     - 7 of 7 pass for both levels (``margin-signoff``)
+     - 7 of 7 pass for both levels (``release``)
+     - 7 of 7 pass for both levels (``release``)
    * - Hand-off view checks
-     - 20 of 20 pass, SS, TT and FF in both modes (``handoff-modes``)
+     - 20 of 20 pass, SS, TT and FF in both modes (``release``)
      - The same checks
 
 Run ``closure`` (commit ``db04abc``) had passed the same whole sign-off
@@ -843,9 +841,9 @@ top.
 
 Not run:
 
-* the release run (``signoff run --release`` at both levels) and ``make
-  handoff`` on its databases; the view checks ran on the views of the same
-  layout in runs ``release-attempt`` and ``handoff-modes``
+* the sign-off's DRC deck on the whole die: it ran on 36 of the partition's
+  135 windows and 365 of the top's 1,824, and does not judge the markers of
+  11 and 13 rules that stock blocks break too (run ``release``)
 * timing with SRAM views at SS or FF, which the kit does not ship
 * flat timing at TT by the project's own script (the sign-off times TT)
 * test pattern generation, beyond the shift simulation through every chain
@@ -866,13 +864,13 @@ Known weaknesses
        found by flat timing. The thinnest path runs from
        ``cl6_req_addr[14]`` into the port's command register.
      - +3.9 ps at FF in flat timing (estimate); +6.4 ps at sign-off, on a scan shift path between the AXI4-Lite registers
-     - ``margin-signoff``
+     - ``release``
    * - The flow balances ``aclk`` against its 86 crossing registers on the
        clock tree's estimate (-0.1 ps at SS). After routing the ``aclk``
        registers lie 46.7 ps after the top's mean at SS, inside the skew
        target but not where the flow put them.
      - +46.7 ps at SS, +0.2 ps at FF; joint skew 71.5 and 40.5 ps
-     - ``margin-signoff``
+     - ``release``
    * - The workload figure rests on 4,000 measured cycles. The throughput
        model gives 96.69% over 150,000.
      - 96.55%
@@ -881,7 +879,7 @@ Known weaknesses
        and the partition 30,037 cells against 26,000. The specification's
        size section now plans 41,000 and 30,000.
      - 41,239 cells synthesized
-     - ``margin-signoff``
+     - ``release``
    * - Two mutants of the top survive the testbench. One was proved to change
        no output at the ports. The other stays hidden only while every read
        returns within the PHY contract's 14 cycles, so a PHY that answers

@@ -836,9 +836,10 @@ Size
 The first estimates were 26,000 cells for each partition and 17,000 for the
 top, about 225,000 placed instances in all. The routed design holds about
 390,000 instances without fill, and its planned size is corrected here from
-the counts of ``make size-census`` on the build of commit ``b799cf5`` (the
-databases of run ``margin-signoff``; the partition's equal those of run
-``channel-resized``). A gate is counted with the unit of the registers that
+the counts of ``make size-census`` on the databases of run ``release``
+(release 1.0, commit ``e4ea1a7``), which equal those of run
+``margin-signoff``; the partition's equal those of run
+``channel-resized``. A gate is counted with the unit of the registers that
 it feeds.
 
 .. list-table:: Cells after synthesis, by unit

@@ -243,7 +243,9 @@ at SS and FF. It fails when a scheduled offset lies more than 20 ps from its
 plan or above 150 ps, or when the skew of every ``ck_core`` register outside
 the groups of both levels, the ``aclk`` registers included, exceeds 100 ps.
 The table is its output (``build/checks/clocks/skew_schedule.rst``) on the
-databases that run ``margin-signoff`` judged, built at commit ``b799cf5``. The partition's issue group is measured within
+databases that run ``release`` judged and built (release 1.0, commit
+``e4ea1a7``); its figures equal those of run ``margin-signoff``. The
+partition's issue group is measured within
 the partition, from its clock pin; the top's figures count from the top's
 ``ck_core`` pin.
 

@@ -12,10 +12,10 @@ SRAMs, an error log for each channel and the AXI4-Lite registers.
 
 <img src="doc/images/kinnow_qdrc_routed_small.png" alt="Top level after routing" width="800">
 
-The routed top of commit `b799cf5`, signed off in run `margin-signoff`: the
-eight partitions along the south edge, the SRAM band with each client port's
-logic between its staging and reorder SRAM, and the client strip on the north
-edge (supply straps and the chip's M7 tracks left out), drawn by `make
+The routed top of release 1.0 (commit `e4ea1a7`, run `release`): the eight
+partitions along the south edge, the SRAM band with each client port's logic
+between its staging and reorder SRAM, and the client strip on the north edge
+(supply straps and the chip's M7 tracks left out), drawn by `make
 routed-picture-top` at 4,000 px and scaled down. The partition is drawn in
 `doc/images/qdrc_channel_routed.png`.
 
@@ -26,55 +26,49 @@ named in `tools/README.rst`.
 
 ## Status
 
-Both levels are **signed off**; release 1.0 has **not** been made yet.
+**Release 1.0 is commit `e4ea1a7`.** Both levels are signed off with the
+release bars, and every check of the project's own passes.
 
-Run `margin-signoff` judged the design as it stands: the layout of both
-levels was built from synthesis in a clean clone at commit `b799cf5` with an
-empty `build/`, and `make signoff` then ran in that clone at commit
-`6e1bb82`, which changes only the Makefile and this file, so no stage was
-built again. The sign-off command gave SIGNOFF PASS for `qdrc_channel` (27
-checks) and for `kinnow_qdrc` (29 checks), and the project's own checks passed, 7 of 7
-(`runs/2026-12-21-margin-signoff.rst`). The run wrote the record
-`runs/signoff.csv` that a release run compares its figures with.
-
-The release run, `make release` (the sign-off command with `--release` at
-both levels, then `make handoff`) from a clean checkout at the commit that
-holds that record (`51f3436` or later), is the one step of release 1.0 still
-open.
-
-Each figure below names its run and commit; `runs/README.rst` lists every
-run. The partition's layout has been the same since run `channel-resized`.
+Run `release` made it: `make release` in a clean clone at `e4ea1a7` with an
+empty `build/` synthesized and laid out both levels, ran flat timing, ran the
+sign-off command with `--release` on each level, the project's own checks and
+`make handoff`. The sign-off command gave SIGNOFF PASS for `qdrc_channel`
+(28 checks) and for `kinnow_qdrc` (30 checks). Their record check found
+every main figure equal to the record `runs/signoff.csv` of run
+`margin-signoff`, within the 2% allowed. The own checks passed, 7 of 7, and
+the hand-off's checks 20 of 20 (`runs/2026-12-21-release.rst`). Every figure
+below comes from this run.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Whole sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `margin-signoff` (`b799cf5`) |
-| Whole sign-off run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `margin-signoff` (`b799cf5`) |
-| Own checks | all pass | 7 of 7 pass | `margin-signoff` (`b799cf5`) |
-| Outline | partition 11,400 to 11,630 um2, top 177,700 to 181,300 um2, about 3:1 | 81.540 x 141.210 um (11,514.3 um2); 755.460 x 237.600 um (179,497.3 um2), 3.18:1 | `margin-signoff` (`b799cf5`) |
-| Busy command slots per device port, uniform random addresses, half reads | 94% at `QUEUE_DEPTH` 8 (97% from 16 up) | 96.55% lowest of 16 ports (model: 96.69%) | `margin-signoff` (`b799cf5`) |
-| Testbench at both levels | every run passes | 12 of 12 runs; gate level 24 of 24 at each level | `margin-signoff` (`b799cf5`) |
-| Coverage, mutants (partition) | 90% of lines and branches; 85% and 70% caught | 99.3%, 99.4%; 100%, 100% | `margin-signoff` (`b799cf5`) |
-| Coverage, mutants (top) | as above | 99.5%, 98.1%; 96.7%, 95% | `margin-signoff` (`b799cf5`) |
-| Partition cells | 26,000 estimated (30,000 in the corrected plan), at most 78,000 synthesized | 30,037 synthesized, 36,540 placed instances with taps | `margin-signoff` (`b799cf5`) |
-| Top cells (own logic) | 17,000 estimated (41,000 in the corrected plan), at most 51,000 synthesized | 41,239 synthesized, 99,855 placed instances with taps and macros | `margin-signoff` (`b799cf5`) |
-| Partition setup at SS 0.63 V 100 C, 5% OCV, routed | no violation in either mode | +56.0 ps func, +692.5 ps shift | `margin-signoff` (`b799cf5`) |
-| Partition hold at SS and FF, routed | no violation in either mode | +8.6 ps | `margin-signoff` (`b799cf5`) |
-| Top setup at SS, routed | no violation in either mode | +41.7 ps func, +220.4 ps shift (sign-off); +49.3 ps in the flow | `margin-signoff` (`b799cf5`) |
-| Top hold at SS and FF, routed | no violation in either mode | +6.4 ps at FF, +12.4 ps at TT, +19.7 ps at SS (sign-off); +6.3 ps in the flow | `margin-signoff` (`b799cf5`) |
-| Flat timing across both levels, both modes | no violation | setup +47.3 ps at SS (inside a partition), hold +3.9 ps at FF; +15.9 ps hold across a partition's edge | `margin-signoff` (`b799cf5`) |
-| Partition utilization | 58% | 58.0% placed | `margin-signoff` (`b799cf5`) |
-| Channels between partitions | at most 12 um | 11.772 um | `margin-signoff` (`b799cf5`) |
-| M7 tracks left to the chip | a third | 33.58% | `margin-signoff` (`b799cf5`) |
-| ck_core insertion across both levels, skew outside groups (`aclk` included) | at most 600 ps, 100 ps | 508.9 ps, 71.5 ps at SS; 318.0 ps, 40.5 ps at FF | `margin-signoff` (`b799cf5`) |
-| rclk insertion and skew | 350 ps, 80 ps | at most 111.1 ps at SS; 3.9 ps in the partition | `margin-signoff` (`b799cf5`) |
-| Scheduled offsets, measured after routing | within 20 ps of plan, at most 150 ps | issue +39.9 ps at SS and +21.9 ps at FF (plan +40, +20); SRAMs -62.2 and -37.0 ps (plan -65, -40) | `margin-signoff` (`b799cf5`) |
-| Hold buffers | under 8% (partition), 10% (top) | 2.08%, 7.62% of cell area | `margin-signoff` (`b799cf5`) |
-| SLVT share | at most 28% | 0.7% partition, 2.9% top | `margin-signoff` (`b799cf5`) |
-| Static IR drop (each SRAM at about 7.5 mW, its model's own power plus the configured 2 mW; the specification counts 2 mW) | 1% partition, 2% top, 3% a rail | 0.35% partition; top 0.99% (VDD) and 1.03% (VSS); 1.34% and 1.34% a rail | `margin-signoff` (`b799cf5`) |
-| Power at the sign-off's workload | none set | 17.7 mW partition, 413.6 mW (partitions included) top | `margin-signoff` (`b799cf5`) |
-| DRC, LVS | no error beyond a stock block's | partition pass, pass; top pass, pass | `margin-signoff` (`b799cf5`) |
-| Scan chains | at most 600 flops, one clock each | longest 405 (partition), 471 (top); the shift simulation passes through all 28 and 256 | `margin-signoff` (`b799cf5`) |
-| Hand-off views | ports as the netlist; partition view within 10 ps of flat timing | 20 of 20 checks pass; at most 5.9 ps (setup at SS) and 2.9 ps elsewhere, SS, TT and FF in both modes | `handoff-modes` (`76fd24b`, views of `b799cf5`) |
+| Whole sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks | `release` (`e4ea1a7`) |
+| Whole sign-off run, top | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | `release` (`e4ea1a7`) |
+| Own checks | all pass | 7 of 7 pass | `release` (`e4ea1a7`) |
+| Outline | partition 11,400 to 11,630 um2, top 177,700 to 181,300 um2, about 3:1 | 81.540 x 141.210 um (11,514.3 um2); 755.460 x 237.600 um (179,497.3 um2), 3.18:1 | `release` (`e4ea1a7`) |
+| Busy command slots per device port, uniform random addresses, half reads | 94% at `QUEUE_DEPTH` 8 (97% from 16 up) | 96.55% lowest of 16 ports (model: 96.69%) | `release` (`e4ea1a7`) |
+| Testbench at both levels | every run passes | 12 of 12 runs; gate level 24 of 24 at each level | `release` (`e4ea1a7`) |
+| Coverage, mutants (partition) | 90% of lines and branches; 85% and 70% caught | 99.3%, 99.4%; 100%, 100% | `release` (`e4ea1a7`) |
+| Coverage, mutants (top) | as above | 99.5%, 98.1%; 96.7%, 95% | `release` (`e4ea1a7`) |
+| Partition cells | 26,000 estimated (30,000 in the corrected plan), at most 78,000 synthesized | 30,037 synthesized, 36,540 placed instances with taps | `release` (`e4ea1a7`) |
+| Top cells (own logic) | 17,000 estimated (41,000 in the corrected plan), at most 51,000 synthesized | 41,239 synthesized, 99,855 placed instances with taps and macros | `release` (`e4ea1a7`) |
+| Partition setup at SS 0.63 V 100 C, 5% OCV, routed | no violation in either mode | +56.0 ps func, +692.5 ps shift | `release` (`e4ea1a7`) |
+| Partition hold at SS and FF, routed | no violation in either mode | +8.6 ps | `release` (`e4ea1a7`) |
+| Top setup at SS, routed | no violation in either mode | +41.7 ps func, +220.4 ps shift (sign-off); +49.3 ps in the flow | `release` (`e4ea1a7`) |
+| Top hold at SS and FF, routed | no violation in either mode | +6.4 ps at FF, +12.4 ps at TT, +19.7 ps at SS (sign-off); +6.3 ps in the flow | `release` (`e4ea1a7`) |
+| Flat timing across both levels, both modes | no violation | setup +47.3 ps at SS (inside a partition), hold +3.9 ps at FF; +15.9 ps hold across a partition's edge | `release` (`e4ea1a7`) |
+| Partition utilization | 58% | 58.0% placed | `release` (`e4ea1a7`) |
+| Channels between partitions | at most 12 um | 11.772 um | `release` (`e4ea1a7`) |
+| M7 tracks left to the chip | a third | 33.58% | `release` (`e4ea1a7`) |
+| ck_core insertion across both levels, skew outside groups (`aclk` included) | at most 600 ps, 100 ps | 508.9 ps, 71.5 ps at SS; 318.0 ps, 40.5 ps at FF | `release` (`e4ea1a7`) |
+| rclk insertion and skew | 350 ps, 80 ps | at most 111.1 ps at SS; 3.9 ps in the partition | `release` (`e4ea1a7`) |
+| Scheduled offsets, measured after routing | within 20 ps of plan, at most 150 ps | issue +39.9 ps at SS and +21.9 ps at FF (plan +40, +20); SRAMs -62.2 and -37.0 ps (plan -65, -40) | `release` (`e4ea1a7`) |
+| Hold buffers | under 8% (partition), 10% (top) | 2.08%, 7.62% of cell area | `release` (`e4ea1a7`) |
+| SLVT share | at most 28% | 0.7% partition, 2.9% top | `release` (`e4ea1a7`) |
+| Static IR drop (each SRAM at about 7.5 mW, its model's own power plus the configured 2 mW; the specification counts 2 mW) | 1% partition, 2% top, 3% a rail | 0.35% partition; top 0.99% (VDD) and 1.03% (VSS); 1.34% and 1.34% a rail | `release` (`e4ea1a7`) |
+| Power at the sign-off's workload | none set | 17.7 mW partition, 413.6 mW (partitions included) top | `release` (`e4ea1a7`) |
+| DRC, LVS | no error beyond a stock block's | partition pass, pass; top pass, pass | `release` (`e4ea1a7`) |
+| Scan chains | at most 600 flops, one clock each | longest 405 (partition), 471 (top); the shift simulation passes through all 28 and 256 | `release` (`e4ea1a7`) |
+| Hand-off views | ports as the netlist; partition view within 10 ps of flat timing | 20 of 20 checks pass; at most 5.9 ps (setup at SS) and 2.9 ps elsewhere, SS, TT and FF in both modes | `release` (`e4ea1a7`) |
 
 Run `closure` (commit `db04abc`) had signed off the design before the client
 write data was registered: SIGNOFF PASS at both levels, with 3.7 ps of setup
@@ -83,15 +77,16 @@ at the top (`runs/2026-12-21-closure.rst`).
 ## What is closed and what is open
 
 Closed:
-- the whole sign-off of both levels (run `margin-signoff`), with every own
-  check passing: scan shift through every chain, known outputs after reset,
+- release 1.0 (commit `e4ea1a7`, run `release`): the whole sign-off of both
+  levels with the release bars from a clean checkout, with every own check
+  passing: scan shift through every chain, known outputs after reset,
   and the floorplan (frozen outlines, area goals, 3:1), clock (insertion,
   skew, scheduled offsets and the `aclk` and partition balances after
   routing), cell and IR targets;
 - the top's thin setup margin, fixed at its cause: the client write data is
   registered ahead of the staging SRAMs, and the client inputs' hold is
-  repaired on the routed wires rather than before routing (commits `7d74f85`,
-  `7ed15b8`, `b799cf5`; the reason is in `runs/2026-12-21-closure.rst`);
+  repaired on the routed wires rather than before routing (commits `b28d2c6`
+  and `a51d2f9`; the reason is in `runs/2026-12-21-closure.rst`);
 - the specification (`doc/plan.rst`, with the frozen outlines and the size
   corrected from the cell census), the interface (`doc/interface.rst`), the
   review table (`doc/design_review.rst`), the skew schedule of both levels
@@ -106,14 +101,14 @@ Closed:
   flat timing across both levels;
 - the hand-off (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist,
   SPEF and SDC by mode of both levels with a manifest, and its view checks,
-  now at every corner in both modes (run `handoff-modes`);
+  at every corner in both modes, built from the signed-off databases of run
+  `release`;
 - the closure findings on the top's margins, the hold cells, `aclk`, the
   sizes and the SRAM power, each answered in `runs/2026-12-21-closure.rst`.
 
 Open:
-- release 1.0: `make release` from a clean checkout at a commit that holds
-  the record of run `margin-signoff` (`51f3436` or later);
-- `signoff/pending` lists nothing.
+- nothing is pending: `signoff/pending` lists nothing. What the checks
+  leave out is listed below and in the integration notes' "What was run".
 
 Known weaknesses:
 - the top's hold at FF is thin and rests on the ECO's margins, found by
@@ -129,7 +124,11 @@ Known weaknesses:
   proved so and one under the PHY contract's read latency
   (`runs/2026-12-20-top-routed.rst`);
 - every figure through an SRAM rests on the kit's typical SRAM view with a
-  10% derate, so it is an estimate.
+  10% derate, so it is an estimate;
+- the sign-off's DRC runs the kit's deck on a sample of each die's windows
+  (36 of 135 in the partition, 365 of 1,824 at the top), and does not judge
+  the markers of 11 and 13 rules that stock blocks break too (run
+  `release`).
 
 ## Building
 
