@@ -2,7 +2,7 @@
 Release 1.0: the whole sign-off with the release bars
 ======================================================
 
-Run ``release``, 2026-12-21, commit ``e4ea1a7``. Before it, run ``ci-trial``
+Run ``release``, 2026-12-21, commit ``e4ea1a7``. Beside it, run ``ci-trial``
 at the same commit.
 
 The commits of runs ``release-attempt`` and ``margin-signoff`` are not in
