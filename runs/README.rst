@@ -344,3 +344,7 @@ Testbench runs
      - e4ea1a7
      - ``.ci/run`` in a clean clone with an empty HOME, at low priority beside run ``release``
      - 10 of 10 steps pass in 31 minutes (2026-12-21-release.rst)
+   * - ci-trial
+     - dbe7622
+     - ``.ci/run`` in a clean clone with an empty HOME
+     - 10 of 10 steps pass
