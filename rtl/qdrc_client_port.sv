@@ -5,6 +5,7 @@ module qdrc_client_port
 (
   input  logic                 clk,
   input  logic                 core_rst_n,
+  input  logic                 core_early_rst_n,
   input  logic                 scan_en,
 
   // client request
@@ -111,11 +112,21 @@ module qdrc_client_port
   logic                   fetch_issue;
   logic                   out_load;
   logic                   delivered;
+  logic                   port_open;
+  logic                   req_ready_q;
+  logic                   rsp_valid_q;
 
   // Re-register the core reset
   always_ff @(posedge clk) begin
     rst <= ~core_rst_n;
   end
+
+  // Close the port from the synchronized core reset on, a cycle before the stretched reset,
+  // and keep it closed while either is active. The registered ready and response valid
+  // follow the stretched reset a cycle later still, so both resets gate them at the pins.
+  assign port_open = core_early_rst_n & core_rst_n;
+  assign req_ready = req_ready_q & port_open;
+  assign rsp_valid = rsp_valid_q & port_open;
 
   // Register the request at the pins and send it to the channel from there
   assign accept = req_valid & req_ready;
@@ -273,11 +284,11 @@ module qdrc_client_port
 
   // Raise ready only out of reset and with room for any request type
   always_ff @(posedge clk) begin
-    req_ready <= core_rst_n
-                 & (rd_credits >= CREDITS_LOW)
-                 & (wr_credits >= CREDITS_LOW)
-                 & (stage_free_count >= SLOTS_LOW)
-                 & (ring_used <= RING_USED_MAX);
+    req_ready_q <= core_rst_n
+                   & (rd_credits >= CREDITS_LOW)
+                   & (wr_credits >= CREDITS_LOW)
+                   & (stage_free_count >= SLOTS_LOW)
+                   & (ring_used <= RING_USED_MAX);
   end
 
   // Keep tags, statuses and done marks by slot, each row on its own gated clock. A slot's
@@ -354,9 +365,9 @@ module qdrc_client_port
   // Drive the response's control registers beside the SRAM's data
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      rsp_valid <= 1'b0;
+      rsp_valid_q <= 1'b0;
     end else if (out_load) begin
-      rsp_valid <= fetch_ready;
+      rsp_valid_q <= fetch_ready;
     end
   end
 
