@@ -124,6 +124,8 @@ module qdrc_client_port
   // Close the port from the synchronized core reset on, a cycle before the stretched reset,
   // and keep it closed while either is active. The registered ready and response valid
   // follow the stretched reset a cycle later still, so both resets gate them at the pins.
+  // The response register still unloads on rsp_ready alone, which keeps the gate off the
+  // client's input path, so a response held at the reset is dropped with the others.
   assign port_open = core_early_rst_n & core_rst_n;
   assign req_ready = req_ready_q & port_open;
   assign rsp_valid = rsp_valid_q & port_open;
@@ -339,7 +341,7 @@ module qdrc_client_port
   // output latch is the response data register and the client's ready enables the read. The
   // next slot's done mark is stale from the slot's last use until the slot is given again.
   assign fetch_ready = slot_done[fetch_ptr[SLOT_BITS-1:0]] & (fetch_ptr != ring_tail);
-  assign out_load    = ~rsp_valid | rsp_ready;
+  assign out_load    = ~rsp_valid_q | rsp_ready;
   assign fetch_issue = out_load & fetch_ready;
 
   qdrc_sram_64x64 u_reorder (
