@@ -502,22 +502,29 @@ and release them. Each is active low and asynchronous at its pin.
      - What it alone does
    * - ``core_rst_n``
      - South edge, M5, x = 379.692 um
-     - It is synchronized to ``ck_core`` by two flops, and the internal core
-       reset starts up to two cycles after the pin falls and ends 24 cycles
-       after the synchronized release. Each partition receives this stretched
+     - Hold ``core_rst_n`` low for at least two ``ck_core`` cycles. It is
+       synchronized to ``ck_core`` by two flops, and the internal core reset
+       starts up to two cycles after the pin falls and ends 24 cycles after
+       the synchronized release. Each partition receives this stretched
        reset, registers it and synchronizes it into each read clock. While it
-       is active every queue, window, FIFO and slot pool is emptied, every
-       register takes its reset value, client ready, ``phyC_x_ld`` and
-       ``phyC_cfg`` are 0, ``phyC_x_wdata`` and ``phyC_x_wdinv`` carry the
-       poisoned word 72'hFC_FFFF_FFFF_FFFF_FFFF with 4'hF, and the AXI4-Lite
-       ``awready``, ``wready`` and ``arready`` are 0. Requests accepted before
-       it get no response, and read data that the PHY returns for commands
-       issued before it is discarded.
+       is active every queue, window, FIFO and slot pool is emptied and every
+       register takes its reset value. Client ready and ``clP_rsp_valid`` are
+       0 at every ``ck_core`` edge more than two cycles after the pin falls.
+       ``phyC_x_ld`` and ``phyC_cfg`` are 0, and each write word is the
+       poisoned one (72'hFC_FFFF_FFFF_FFFF_FFFF with 4'hF), from up to five
+       cycles after ``core_rst_n`` falls. The AXI4-Lite ``awready``,
+       ``wready`` and ``arready`` are 0 at every ``aclk`` edge four or more
+       ``ck_core`` cycles after the pin falls. Requests accepted before it get
+       no response, and read data that the PHY returns for commands issued
+       before it is discarded.
    * - ``aresetn``
      - East edge, M4, y = 149.772 um
-     - It is synchronized to ``aclk`` and resets only the AXI4-Lite engine.
-       It ends the transaction in progress without a response, holds
-       ``awready``, ``wready`` and ``arready`` low and changes no register.
+     - Hold ``aresetn`` low for at least four ``aclk`` cycles. It is
+       synchronized to ``aclk`` and resets only the AXI4-Lite engine. It ends
+       the transaction in progress without a response, and changes no
+       register. The readies, BVALID and RVALID fall within three ``aclk``
+       cycles of ``aresetn`` falling, and the readies stay low until the
+       synchronized reset ends.
        The client ports and channels are not affected.
 
 Once a reset has ended, the first transfer that a ready accepts, on a client
@@ -611,10 +618,9 @@ of each field under "Address inversion and parity" and "Data bus inversion".
    * - Clearing PE#
      - A configuration write on port a's slot (``phyC_cfg`` = 1, ``ld`` = 1,
        ``write`` = 1, register 3 in address bits [7:0], data 8'h01 in bits
-       [15:8], no write data, port b idle). It is sent 10 cycles after the
-       last access has left the PHY port and once every outstanding read has
-       returned. A clear that has not brought PE# high within 64 cycles has
-       failed.
+       [15:8], no write data, port b idle). The clear leaves the PHY port 13
+       cycles after the last access, or later while reads are outstanding. A
+       clear that has not brought PE# high within 64 cycles has failed.
    * - Read after write
      - A read returns the latest write to its address in command order at the
        device pins, on either port, even when it reaches the device fewer than

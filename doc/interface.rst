@@ -294,7 +294,8 @@ A request is transferred at a rising edge of ``ck_core`` at which
 the port holds at least three read credits and three write credits, three
 free staging slots and three free reorder slots, and the core is out of
 reset. It needs all of them whatever the type of the request, so you can see
-ready low while a slot of the type you need is free.
+ready low while a slot of the type you need is free. A request may be changed
+or withdrawn until it is transferred.
 
 Writes are posted and have no response. A read gets exactly one response.
 Within one client port, accesses to one address take effect in request order
@@ -434,6 +435,30 @@ its valid bit is set by the first event after a reset or a clear. The five
 log registers are read-only, and only CLEAR sets them back to 0. STATUS[1] is
 1 from the start of a replay until it completes or the channel goes fatal.
 CLEAR changes neither FATAL nor STATUS.
+
+Each register shows its event a fixed number of ``ck_core`` cycles after it,
+as the table gives. The AXI4-Lite read adds its own latency to these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Event
+     - Registers
+     - Cycles after the event
+   * - A read with status corrected or uncorrectable leaves the replay window
+     - CORRECTED, UNCORRECTABLE, LAST_ECC
+     - 3
+   * - PE# falls at the pin
+     - PARITY, STATUS[1]
+     - 4 after the first edge that samples it low
+   * - A clear times out
+     - CLEAR_FAIL
+     - 3
+   * - The channel becomes fatal (a fourth failed clear or replay, or
+       ``RETURN_TIMEOUT`` running out)
+     - FATAL, STATUS[0]
+     - 2, and STATUS[1] falls 1 or 2 cycles later
 
 
 Partition ports
@@ -654,8 +679,9 @@ the clients see `A fatal channel`_.
 A fatal channel
 ---------------
 
-Every read of the fatal channel's clients that has not yet been answered is
-answered with status failed and data 0, and so is every later read. Writes are
+Every read that has not left the replay window when the channel becomes fatal,
+and every later read, is answered with status failed and data 0. A read that
+left the window before keeps its data and status. Writes are
 accepted and dropped. Ready keeps following credits and slots, which keep
 returning, so no client hangs. This lasts until the core reset.
 
@@ -692,15 +718,16 @@ Core reset
 ----------
 
 The internal core reset starts up to two cycles after ``core_rst_n`` falls and
-ends 24 cycles after the synchronized release. While it is active:
+ends 24 cycles after the synchronized release. Hold ``core_rst_n`` low for at
+least two ``ck_core`` cycles. Until the core reset ends:
 
-* every ``clP_req_ready`` and ``clP_rsp_valid`` is 0,
-* every ``phyC_x_ld`` and ``phyC_cfg`` is 0, and each ``phyC_x_wdata`` and
-  ``phyC_x_wdinv`` carries the poisoned word 72'hFC_FFFF_FFFF_FFFF_FFFF with
-  4'hF,
-* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 from up to
-  two cycles after ``core_rst_n`` falls until the core reset ends, so no new
-  AXI4-Lite address is accepted,
+* every ``clP_req_ready`` and ``clP_rsp_valid`` is 0 at every ``ck_core`` edge
+  more than two cycles after ``core_rst_n`` falls,
+* ``phyC_x_ld`` and ``phyC_cfg`` are 0, and each write word is the poisoned
+  one (``phyC_x_wdata`` = 72'hFC_FFFF_FFFF_FFFF_FFFF with ``phyC_x_wdinv`` =
+  4'hF), from up to five cycles after ``core_rst_n`` falls,
+* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 at every
+  ``aclk`` edge four or more ``ck_core`` cycles after ``core_rst_n`` falls,
 * every register takes its reset value.
 
 Requests accepted before the reset get no response, and responses waiting for
@@ -708,18 +735,20 @@ the client are dropped. A write accepted before the reset has either taken
 effect, not taken effect, or been stored poisoned, so that a later read of its
 address returns the old data, the new data or status uncorrectable. Read data
 returning from the PHY for commands issued before the reset is discarded.
-An AXI4-Lite transaction that was already accepted when the core reset
-started completes with OKAY. A write's effect may be lost to the reset, and a
-read may return 0. After the reset ends, a request in the first cycle with
-ready high is accepted and served normally, and so is an AXI4-Lite access in
-the first cycle with its ready high.
+An AXI4-Lite transaction whose address was accepted up to four cycles after
+``core_rst_n`` fell completes with OKAY. A write's effect may be lost to the
+reset, and a read may return 0. After the reset ends, a request in the first
+cycle with ready high is accepted and served normally, and so is an AXI4-Lite
+access in the first cycle with its ready high.
 
 AXI reset
 ---------
 
 ``aresetn`` alone ends the AXI4-Lite transaction in progress without a
-response and holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
-low while it is active. It changes no register. A write whose address and
-data were both accepted before ``aresetn`` fell takes effect. The client ports
-and channels are not affected. After the reset ends, an access in the first
-cycle with ready high is accepted and served normally.
+response. Hold ``aresetn`` low for at least four ``aclk`` cycles. The readies,
+BVALID and RVALID fall within three ``aclk`` cycles of ``aresetn`` falling, and
+the readies stay low until the synchronized reset ends. It changes no
+register. A write whose address and data were both accepted before
+``aresetn`` fell takes effect. The client ports and channels are not affected.
+After the reset ends, an access in the first cycle with ready high is accepted
+and served normally.

@@ -61,7 +61,9 @@ in the package and both levels follow.
      - Cycles the internal core reset is held after the synchronized release
    * - ``CLEAR_WAIT``
      - 10
-     - Cycles from the last access leaving the PHY port to the clear
+     - Cycles in which the command pipeline and the PHY port must stay idle
+       before the clear is sent. The clear leaves the PHY port 13 cycles after
+       the last access, or later while reads are outstanding.
    * - ``CLEAR_TIMEOUT``
      - 64
      - Cycles a clear may take to bring PE# high
@@ -589,13 +591,21 @@ While the internal core reset is active:
 
 * every type FIFO, pick queue, window, capture FIFO and slot pool is emptied,
   and every register takes its reset value,
-* client ready, PHY ``ld`` and ``phyC_cfg`` are 0,
-* the AXI4-Lite ``awready``, ``wready`` and ``arready`` are 0 from the
-  synchronized reset onward, one cycle before the stretched reset begins, so
-  no new address is accepted,
+* client ready and response valid are 0 from the synchronized reset onward,
+  one cycle before the stretched reset begins, because both resets gate them
+  at the pins,
+* PHY ``ld`` and ``phyC_cfg`` are 0,
+* the AXI4-Lite ``awready``, ``wready`` and ``arready`` are 0 from the first
+  ``aclk`` edge after the synchronized reset, so an address can still be
+  accepted up to four cycles after the pin falls,
 * no response is sent, and the responses to requests accepted before the
   reset are dropped,
 * the write-data stages drive a poisoned codeword.
+
+The AXI4-Lite readies are not gated at the pins like client ready. The
+synchronized reset can fall at a ``ck_core`` edge between two ``aclk`` edges,
+and a path from there to the pin would have 60 ps after the 940 ps that the
+AXI4-Lite budget keeps for the master.
 
 The poisoned codeword is data 0 with check bits 8'h03, which are the check bits
 of 0 with bits 0 and 1 flipped. Its syndrome 0x03 equals no column, so it reads
