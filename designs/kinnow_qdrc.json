@@ -149,7 +149,7 @@
       "+test=parity +latency=10 +seed=2",
       "+test=fatal",
       "+test=ecc",
-      "+test=core_reset +drift",
+      "+test=core_reset +drift +reset_fall",
       "+test=registers",
       "+test=backpressure +seed=3"
     ]

@@ -59,7 +59,9 @@ module kinnow_axi_master
                              s_axi_awready, s_axi_wready, s_axi_arready));
   end
 
-  // Write, offering the data data_delay cycles after the address. A reset ends the transfer.
+  // Write, offering the data data_delay cycles after the address. A reset ends the transfer. Each
+  // transfer takes only its own handshakes, so a second one can be offered while the first waits for
+  // its response.
   task automatic write(input logic [11:0] addr, input logic [31:0] data, input int data_delay,
                        output logic [1:0] resp, output bit aborted);
     bit address_done;
@@ -82,15 +84,15 @@ module kinnow_axi_master
         aborted = 1;
         break;
       end
-      if (s_axi_awvalid && s_axi_awready) begin
+      if (!address_done && s_axi_awvalid && s_axi_awready) begin
         address_done = 1;
         s_axi_awvalid <= 1'b0;
       end
-      if (s_axi_wvalid && s_axi_wready) begin
+      if (!data_done && s_axi_wvalid && s_axi_wready) begin
         data_done = 1;
         s_axi_wvalid <= 1'b0;
       end
-      if (s_axi_bready && s_axi_bvalid) begin
+      if (address_done && data_done && s_axi_bready && s_axi_bvalid) begin
         resp = s_axi_bresp;
         s_axi_bready <= 1'b0;
         break;
@@ -134,11 +136,11 @@ module kinnow_axi_master
         aborted = 1;
         break;
       end
-      if (s_axi_arvalid && s_axi_arready) begin
+      if (!address_done && s_axi_arvalid && s_axi_arready) begin
         address_done = 1;
         s_axi_arvalid <= 1'b0;
       end
-      if (s_axi_rready && s_axi_rvalid) begin
+      if (address_done && s_axi_rready && s_axi_rvalid) begin
         data = s_axi_rdata;
         resp = s_axi_rresp;
         s_axi_rready <= 1'b0;

@@ -559,6 +559,7 @@ module kinnow_qdrc_tb;
   int          forced_latency;
   bit          drift;
   bit          fence_after;
+  bit          reset_fall_after;
   longint      watchdog_cycles;
   real         rclk_phase [2];
   bit          clocks_configured;
@@ -1658,6 +1659,290 @@ module kinnow_qdrc_tb;
         end
   end
 
+  // Falls of core_rst_n between two ck_core edges. E0 is the last edge before the fall and E1, E2 and so on
+  // follow it, so with the fall anywhere between E0 and E1 the client ports must be closed from E3 on.
+  int  open_axi_edges;
+  real open_axi_latest;
+
+  // Sample the master's valids between aclk edges. The master drives them from tasks, and the simulator
+  // can show a task's update at an edge to other processes that run at that same edge.
+  logic [2:0] axi_offered;
+
+  always @(negedge aclk)
+    axi_offered = {s_axi_awvalid, s_axi_wvalid, s_axi_arvalid};
+
+  // Check every client port at each ck_core edge from two periods after the fall to the end of the reset
+  task automatic watch_client_ports(real fall_at, int last_edge);
+    real since;
+    for (int edge_index = 1; edge_index <= last_edge; edge_index++) begin
+      @(posedge ck_core);
+      since = $realtime - fall_at;
+      if (since > 2.0 * period_ns)
+        for (int p = 0; p < CLIENTS; p++)
+          if (req_ready[p] !== 1'b0 || rsp_valid[p] !== 1'b0)
+            report_error($sformatf("client %0d: ready %0d response valid %0d at E%0d, %0.2f ns after core_rst_n fell",
+                                   p, req_ready[p], rsp_valid[p], edge_index, since));
+    end
+  endtask
+
+  function automatic string axi_readies_high();
+    string names;
+    names = "";
+    if (s_axi_awready !== 1'b0)
+      names = {names, " awready"};
+    if (s_axi_wready !== 1'b0)
+      names = {names, " wready"};
+    if (s_axi_arready !== 1'b0)
+      names = {names, " arready"};
+    return names;
+  endfunction
+
+  // Check the AXI4-Lite readies at each aclk edge up to the end of the reset. The readies are registers on
+  // aclk fed from the ck_core reset, so they may still be high up to four periods after the fall, which is
+  // counted and shown rather than failed. After the reset each ready must take, in its first high cycle, the
+  // transfer that waited for it.
+  task automatic watch_axi_readies(real e0_at, real fall_at, int last_edge);
+    real since;
+    int edge_index;
+    int address_edge;
+    int data_edge;
+    int read_edge;
+    string taken;
+    address_edge = 0;
+    data_edge = 0;
+    read_edge = 0;
+    do begin
+      @(posedge aclk);
+      since = $realtime - fall_at;
+      edge_index = int'(($realtime - e0_at) / period_ns);
+
+      // inside the reset
+      if (edge_index <= last_edge) begin
+        if (axi_readies_high() == "" || since <= 2.0 * period_ns)
+          continue;
+        if (since > 4.0 * period_ns) begin
+          report_error($sformatf("AXI:%s high at E%0d, %0.2f ns after core_rst_n fell", axi_readies_high(),
+                                 edge_index, since));
+          continue;
+        end
+        taken = "nothing";
+        if ((axi_offered & {s_axi_awready, s_axi_wready, s_axi_arready}) != 3'b000)
+          taken = $sformatf("write address %0d, write data %0d, read address %0d", axi_offered[2] && s_axi_awready,
+                            axi_offered[1] && s_axi_wready, axi_offered[0] && s_axi_arready);
+        open_axi_edges++;
+        if (since > open_axi_latest)
+          open_axi_latest = since;
+        note($sformatf("AXI:%s still high at E%0d, %0.2f ns after core_rst_n fell, taking %s", axi_readies_high(),
+                       edge_index, since, taken));
+        continue;
+      end
+
+      // first high cycle of each ready after the reset
+      if (address_edge == 0 && s_axi_awready) begin
+        address_edge = edge_index;
+        if (!axi_offered[2])
+          report_error("AXI: no write address waiting when awready rose after the core reset");
+      end
+      if (data_edge == 0 && s_axi_wready) begin
+        data_edge = edge_index;
+        if (!axi_offered[1])
+          report_error("AXI: no write data waiting when wready rose after the core reset");
+      end
+      if (read_edge == 0 && s_axi_arready) begin
+        read_edge = edge_index;
+        if (!axi_offered[0])
+          report_error("AXI: no read address waiting when arready rose after the core reset");
+      end
+    end while ((address_edge == 0 || data_edge == 0 || read_edge == 0) && edge_index < last_edge + 80);
+    if (address_edge == 0 || data_edge == 0 || read_edge == 0)
+      report_error($sformatf("AXI: readies not all high by E%0d, 80 cycles after the core reset", edge_index));
+    else if (address_edge == data_edge && data_edge == read_edge)
+      note($sformatf("AXI readies high again at E%0d, taking the write and read that waited", address_edge));
+    else
+      note($sformatf("AXI awready, wready and arready high again at E%0d, E%0d and E%0d, each taking what waited",
+                     address_edge, data_edge, read_edge));
+  endtask
+
+  // Offer a write of SCRATCH and a read of ID in the same aclk cycle. Across a core reset the read may
+  // return 0.
+  task automatic axi_pair(input logic [31:0] value, input bit across_reset);
+    logic [31:0] id;
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    bit write_aborted;
+    bit read_aborted;
+    fork
+      u_axi.write(REG_SCRATCH, value, 0, write_resp, write_aborted);
+      u_axi.read(REG_ID, 0, id, read_resp, read_aborted);
+    join
+    if (write_aborted || write_resp != 2'b00)
+      report_error($sformatf("AXI write of SCRATCH ended early or answered %0d", write_resp));
+    if (read_aborted || read_resp != 2'b00)
+      report_error($sformatf("AXI read of ID ended early or answered %0d", read_resp));
+    else if (id != ID_VALUE && !(across_reset && id == 32'h0))
+      report_error($sformatf("AXI read of ID gave %h", id));
+  endtask
+
+  // Pull core_rst_n low fall_fraction of a period after E0 and release it rise_fraction of a period after
+  // E<low_edges>. The AXI4-Lite write and read are offered at the last aclk edge before the fall. With
+  // busy_axi an earlier pair finishes at the first aclk edge after the fall, so the readies reopen just as
+  // the reset closes them.
+  task automatic reset_fall_pulse(real fall_fraction, bit aclk_at_first, int low_edges, real rise_fraction,
+                                  bit busy_axi);
+    real e0_at;
+    real fall_at;
+    int last_edge;
+    int held;
+    longint start;
+    longint latest;
+    bit all;
+    logic [20:0] address;
+    logic [31:0] value;
+    string axi_state;
+
+    // Hold the responses of every fourth client
+    for (int p = 1; p < CLIENTS; p += 4)
+      traffic[p].ready_pct = 0;
+    wait_cycles(60);
+
+    last_edge = low_edges + 1 + RESET_STRETCH;
+    value = random32();
+    @(posedge aclk);
+    fork
+      if (busy_axi)
+        axi_pair(random32(), 1);
+      begin
+        repeat (3) @(posedge aclk);
+        fork
+          // AXI4-Lite: a pair at the fall, one waiting through the reset, then a read-back
+          begin
+            axi_pair(random32(), 1);
+            axi_pair(value, 0);
+            register_expect(REG_SCRATCH, value, '1, "SCRATCH written in the first cycle after the core reset");
+          end
+
+          // core_rst_n and the checks that follow it
+          begin
+            if (aclk_at_first)
+              @(posedge ck_core);
+            e0_at = $realtime;
+            fall_at = e0_at + fall_fraction * period_ns;
+            fork
+              begin
+                #(fall_fraction * period_ns);
+                core_rst_n = 1'b0;
+              end
+
+              // The checks start from the fall, not from the delay before it. A process that resumes from a
+              // delay on a ck_core edge and then waits on ck_core makes the simulator miss that edge elsewhere.
+              begin
+                wait (!core_rst_n);
+                core_reset_grace = 1;
+                held = 0;
+                for (int p = 0; p < CLIENTS; p++) begin
+                  if (!req_valid[p])
+                    report_error($sformatf("client %0d offers no request as core_rst_n falls", p));
+                  if (rsp_valid[p] && !rsp_ready[p])
+                    held++;
+                end
+                if (held == 0)
+                  report_error("no client holds a response as core_rst_n falls");
+                if (!(s_axi_awvalid && s_axi_wvalid && s_axi_arvalid))
+                  report_error("AXI: write address, write data and read address not all offered as core_rst_n falls");
+                axi_state = "offered";
+                if (busy_axi)
+                  axi_state = "offered behind a finishing pair";
+                note($sformatf("core_rst_n falls %0.2f ns after E0 with E%0d on aclk, rises %0.2f ns after E%0d; %0d requests, %0d held responses, AXI write and read %s",
+                               fall_fraction * period_ns, aclk_at_first ? 1 : 2, rise_fraction * period_ns, low_edges,
+                               CLIENTS, held, axi_state));
+
+                fork
+                  watch_client_ports(fall_at, last_edge);
+                  watch_axi_readies(e0_at, fall_at, last_edge);
+                  begin
+                    repeat (low_edges) @(posedge ck_core);
+                    #(rise_fraction * period_ns);
+                    core_rst_n = 1'b1;
+                    core_release_cycle = cycle;
+                  end
+
+                  // Drop what the reset discards and queue a write and read-back behind each waiting request
+                  begin
+                    wait_cycles(RESET_REACH);
+                    flush_for_core_reset();
+                    core_in_reset = 1;
+                    watch_first = 1;
+                    for (int p = 0; p < CLIENTS; p++) begin
+                      first_taken[p] = 0;
+                      traffic[p].ready_pct = 100;
+                      address = pool_base[p] | 21'(random_below(32));
+                      push_access(p, 1, address, random_data());
+                      push_access(p, 0, address, '0);
+                    end
+                    wait_cycles(7);
+                    void'(resolve_uncertain());
+                    wait_cycles(last_edge - RESET_REACH - 7);
+                    core_in_reset = 0;
+                    wait_cycles(10);
+                    core_reset_grace = 0;
+                    for (int p = 0; p < CLIENTS; p++)
+                      flushed[p].delete();
+                  end
+                join
+              end
+            join
+          end
+        join
+      end
+    join
+
+    // Every client takes its waiting request in the first ready cycle
+    start = cycle;
+    do begin
+      all = 1;
+      for (int p = 0; p < CLIENTS; p++)
+        all &= first_taken[p] != 0;
+      if (!all)
+        @(posedge ck_core);
+    end while (!all && cycle - start < 40);
+    latest = 0;
+    for (int p = 0; p < CLIENTS; p++) begin
+      if (first_taken[p] == 0)
+        report_error($sformatf("client %0d never became ready after the core reset", p));
+      else if (first_taken[p] - core_release_cycle > latest)
+        latest = first_taken[p] - core_release_cycle;
+    end
+    note($sformatf("client ports ready by %0d cycles after core_rst_n rose, each taking its waiting request",
+                   latest));
+    wait_cycles(40);
+  endtask
+
+  // core_rst_n falling at 10% to 90% of a ck_core cycle, on both aclk phases, in pulses over one edge, two
+  // edges and more, with every port busy
+  task automatic test_reset_fall();
+    real fall_fraction [10];
+    bit  aclk_at_first [10];
+    int  low_edges     [10];
+    real rise_fraction [10];
+    bit  busy_axi      [10];
+    fall_fraction = '{0.1, 0.3, 0.5, 0.7, 0.9, 0.1, 0.3, 0.5, 0.7, 0.9};
+    aclk_at_first = '{1, 0, 1, 0, 1, 0, 1, 0, 1, 0};
+    low_edges     = '{1, 2, 2, 1, 8, 8, 1, 30, 2, 3};
+    rise_fraction = '{0.5, 0.4, 0.6, 0.2, 0.5, 0.5, 0.9, 0.3, 0.1, 0.7};
+    busy_axi      = '{0, 0, 1, 1, 0, 1, 1, 0, 0, 1};
+    note("core_rst_n falls between ck_core edges in mid-traffic: client ports closed from E3, AXI4-Lite readies from four periods after the fall");
+    open_axi_edges = 0;
+    open_axi_latest = 0.0;
+    all_traffic(50, 100, 100, 5);
+    wait_cycles(100);
+    for (int i = 0; i < 10; i++)
+      reset_fall_pulse(fall_fraction[i], aclk_at_first[i], low_edges[i], rise_fraction[i], busy_axi[i]);
+    note($sformatf("AXI4-Lite readies still high at %0d aclk edges between two and four periods after a fall, the latest %0.2f ns after it",
+                   open_axi_edges, open_axi_latest));
+    drain(3000);
+    sweep(5);
+  endtask
+
   // The AXI register map, and aresetn alone in mid-traffic
   task automatic test_registers();
     logic [31:0] scratch;
@@ -1772,6 +2057,7 @@ module kinnow_qdrc_tb;
       forced_latency = 0;
     drift = $test$plusargs("drift");
     fence_after = $test$plusargs("fence");
+    reset_fall_after = $test$plusargs("reset_fall");
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     seed_random(seed);
@@ -1850,10 +2136,13 @@ module kinnow_qdrc_tb;
       "core_reset":   test_core_reset();
       "registers":    test_registers();
       "backpressure": test_backpressure();
+      "reset_fall":   test_reset_fall();
       default:        report_error($sformatf("no test named %s", test_name));
     endcase
     if (fence_after && test_name != "fence")
       test_fence();
+    if (reset_fall_after && test_name != "reset_fall")
+      test_reset_fall();
     finish_run();
   end
 
