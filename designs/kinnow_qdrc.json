@@ -142,7 +142,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reads +drift",
-      "+test=writes",
+      "+test=writes +staging",
       "+test=order",
       "+test=streams +fence",
       "+test=parity +latency=14 +drift",

@@ -560,6 +560,7 @@ module kinnow_qdrc_tb;
   bit          drift;
   bit          fence_after;
   bit          reset_fall_after;
+  bit          staging_after;
   longint      watchdog_cycles;
   real         rclk_phase [2];
   bit          clocks_configured;
@@ -1306,6 +1307,110 @@ module kinnow_qdrc_tb;
       end
     end
     drain(1000);
+  endtask
+
+  // Staging pool emptied by a replay. A port holds a staging slot for each write in its replay window, pick
+  // queue and type FIFO, and these take all 64 slots when the window holds WINDOW writes and the FIFO and queue
+  // are full. The monitor sees this at the ports: the run of write commands before the channel stops, and the
+  // most writes that wait behind the stop. It counts waiting writes only from 5 cycles into the stop to the
+  // first new command after the reissue, because a write leaves the waiting list when its data reaches the device.
+  localparam int STAGING_SLOTS  = 1 << SLOT_BITS;
+  localparam int STAGING_STREAM = 128;
+
+  int staging_phase [CLIENTS];
+  int staging_run   [CLIENTS];
+  int staging_since [CLIENTS];
+  int staging_held  [CLIENTS];
+  int staging_peak  [CLIENTS];
+
+  function automatic logic [20:0] staging_addr(int client, int k);
+    return pool_base[client] | 21'((k / 4) * 8 + (client % 2) * 4 + k % 4);
+  endfunction
+
+  // Follow each port through its stream, the stop and the reissue
+  always @(posedge ck_core) begin
+    bit command;
+    for (int p = 0; p < CLIENTS; p++) begin
+      if (staging_phase[p] == 0)
+        continue;
+      command = phy_ld[p] && !(p % 2 == 0 && phy_cfg[p / 2]);
+      staging_since[p]++;
+      if ((staging_phase[p] == 3 && staging_since[p] > 5 || staging_phase[p] == 4)
+          && outstanding[p].size() > staging_peak[p])
+        staging_peak[p] = outstanding[p].size();
+      case (staging_phase[p])
+        1, 2: begin
+          if (staging_phase[p] == 2 && !command) begin
+            staging_held[p] = staging_run[p] < WINDOW ? staging_run[p] : WINDOW;
+            staging_phase[p] = 3;
+            staging_since[p] = 0;
+          end
+          staging_run[p] = (command && phy_write[p]) ? staging_run[p] + 1 : 0;
+        end
+        3: if (command) begin
+             staging_phase[p] = 4;
+             staging_since[p] = 0;
+           end
+        4: if (staging_since[p] >= WINDOW + 5)
+             staging_phase[p] = 5;
+        default: ;
+      endcase
+    end
+  end
+
+  // Stream writes on both ports of every device, port a on banks 0 to 3 and port b on banks 4 to 7 so that
+  // neither waits for the other, and stop each channel with a parity error once the streams run back to back.
+  // After the replay the port runs with its pool empty until the streams end, and every address is read back.
+  task automatic test_staging();
+    longint start;
+    bit done;
+    int least;
+    note($sformatf("writes stream back to back on every port until a parity error stops the channel and all %0d staging slots are held",
+                   STAGING_SLOTS));
+    for (int p = 0; p < CLIENTS; p++) begin
+      for (int k = 0; k < STAGING_STREAM; k++)
+        push_access(p, 1, staging_addr(p, k), random_data());
+      staging_run[p] = 0;
+      staging_held[p] = 0;
+      staging_peak[p] = 0;
+      staging_phase[p] = 1;
+    end
+
+    // Arm the errors once every port has filled its window with writes
+    wait_cycles(WINDOW + 20);
+    for (int p = 0; p < CLIENTS; p++)
+      staging_phase[p] = 2;
+    for (int c = 0; c < CHANNELS; c++)
+      flip_next[c][c % 2] = 1;
+
+    start = cycle;
+    do begin
+      @(posedge ck_core);
+      done = 1;
+      for (int p = 0; p < CLIENTS; p++)
+        done &= staging_phase[p] == 5;
+    end while (!done && cycle - start < 400);
+    drain(2000);
+
+    least = STAGING_SLOTS;
+    for (int p = 0; p < CLIENTS; p++) begin
+      if (staging_phase[p] != 5)
+        report_error($sformatf("channel %0d port %s: no stop and reissue seen in the write stream", p / 2,
+                               p % 2 ? "b" : "a"));
+      else if (staging_held[p] + staging_peak[p] < STAGING_SLOTS)
+        report_error($sformatf("channel %0d port %s: %0d writes in the window and %0d waiting, so the staging pool was not emptied",
+                               p / 2, p % 2 ? "b" : "a", staging_held[p], staging_peak[p]));
+      if (staging_held[p] + staging_peak[p] < least)
+        least = staging_held[p] + staging_peak[p];
+      staging_phase[p] = 0;
+    end
+    note($sformatf("every port held at least %0d writes through the stop", least));
+
+    note($sformatf("reading back the %0d streamed addresses of every client", STAGING_STREAM));
+    for (int p = 0; p < CLIENTS; p++)
+      for (int k = 0; k < STAGING_STREAM; k++)
+        push_access(p, 0, staging_addr(p, k), '0);
+    drain(2000);
   endtask
 
   // Parity errors: single ones, a second during the replay, and a read then write of one address
@@ -2058,6 +2163,7 @@ module kinnow_qdrc_tb;
     drift = $test$plusargs("drift");
     fence_after = $test$plusargs("fence");
     reset_fall_after = $test$plusargs("reset_fall");
+    staging_after = $test$plusargs("staging");
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     seed_random(seed);
@@ -2082,6 +2188,7 @@ module kinnow_qdrc_tb;
       busy[p] = 0;
       first_taken[p] = 0;
       fence_armed[p] = 0;
+      staging_phase[p] = 0;
     end
     for (int c = 0; c < CHANNELS; c++) begin
       return_latency[c] = forced_latency != 0 ? forced_latency : 10 + (c + seed) % 5;
@@ -2137,12 +2244,15 @@ module kinnow_qdrc_tb;
       "registers":    test_registers();
       "backpressure": test_backpressure();
       "reset_fall":   test_reset_fall();
+      "staging":      test_staging();
       default:        report_error($sformatf("no test named %s", test_name));
     endcase
     if (fence_after && test_name != "fence")
       test_fence();
     if (reset_fall_after && test_name != "reset_fall")
       test_reset_fall();
+    if (staging_after && test_name != "staging")
+      test_staging();
     finish_run();
   end
 
