@@ -882,7 +882,7 @@ module kinnow_qdrc_tb;
     wait_cycles(600);
 
     // With no read in flight the clear waits for the last access alone. The stop also lets the
-    // writes pile up until the staging slots run out.
+    // writes pile up, and on some ports the staging slots run out.
     note("a parity error on one port of every device in the stream of writes");
     for (int c = 0; c < CHANNELS; c++)
       flip_next[c][c % 2] = 1;
