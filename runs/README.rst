@@ -272,6 +272,39 @@ them.
      - 0
      - 11,663.4
      - 2026-12-21-release.rst
+   * - reset-trial
+     - b1b5001
+     - kinnow_qdrc
+     - ``make signoff`` from a clean clone with an empty build, client ports gated by the core resets; stopped once the top was routed, the response unload taking the gate
+     - +12.2 (flow)
+     - 0
+     - +6.0 at FF (flow)
+     - 0
+     - 0
+     -
+     - 2026-12-22-core-reset.rst
+   * - core-reset
+     - 0261831
+     - qdrc_channel
+     - ``make signoff`` on the build of ``reset-trial``, partition stages reused; whole sign-off with ``--record`` SIGNOFF PASS (27 checks), the figures of ``release``
+     - +56.0 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0
+     - 6,725.6
+     - 2026-12-22-core-reset.rst
+   * - core-reset
+     - 0261831
+     - kinnow_qdrc
+     - the same ``make signoff``: top laid out again, flat timing, whole sign-off with ``--record`` SIGNOFF PASS (29 checks); own checks 7 of 7; then ``make handoff``, 20 of 20
+     - +23.2 (flat +16.5, +16.7 sign-off)
+     - 0
+     - +7.3 at FF (flat +8.1, +7.1 sign-off)
+     - 0
+     - 0
+     - 11,865.8
+     - 2026-12-22-core-reset.rst
 
 Testbench runs
 ==============
@@ -348,3 +381,15 @@ Testbench runs
      - dbe7622
      - ``.ci/run`` in a clean clone with an empty HOME
      - 10 of 10 steps pass
+   * - reset-bench
+     - 0c7599e
+     - ``signoff run signoff/kinnow_qdrc.toml --only lock,design,bench,coverage,mutants,gatesim -j 4`` on the netlists of ``core-reset``
+     - 12 of 12 runs pass, ``reset_fall`` included (it fails on cd18561 with 320 errors); gate level 24 of 24; coverage 99.5% and 98.1%; mutants 29 of 30 and 18 of 20 (2026-12-22-core-reset.rst)
+   * - reset-bench
+     - 320d088
+     - the same
+     - 12 of 12 runs pass, the staging test included; gate level 24 of 24; coverage 99.5% and 98.1%; mutants 29 of 30 and 19 of 20 (2026-12-22-core-reset.rst)
+   * - ci-trial
+     - 0c7599e
+     - ``.ci/run`` in a clean clone with an empty HOME
+     - 10 of 10 steps pass in 21 minutes
