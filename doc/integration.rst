@@ -181,21 +181,21 @@ top 2% from its M7 pins to every partition pin and SRAM.
      - ``channel-resized``
    * - ``kinnow_qdrc``
      - 2%
-     - 0.986% (estimate)
-     - 1.03% (estimate)
-     - ``release``
+     - 0.999% (estimate)
+     - 0.979% (estimate)
+     - ``core-reset``
    * - Both levels
      - 3%
-     - 1.34% (estimate)
-     - 1.34% (estimate)
-     - ``release``
+     - 1.35% (estimate)
+     - 1.29% (estimate)
+     - ``core-reset``
 
 The figures count from the block's M7 pins held at the supply. The drop of your
-own grid down to those pins is not in them. The worst ``VDD`` node lies in the
-SRAM band, at ``g_client[10]``'s staging SRAM (6.9 mV). The drop analysis
+own grid down to those pins is not in them. The worst ``VDD`` node lies at the
+west end of the SRAM band, at an SRAM clock buffer (6.99 mV). The drop analysis
 counts each SRAM at about 7.5 mW, more than the 2 mW that the specification
 counts, and its SRAM power rests on the typical view (run
-``release``). The
+``core-reset``). The
 first grid of the top dropped 4.25% and 4.35% at the band (run
 ``top-routed``), and the grid as built replaced it.
 
@@ -280,18 +280,18 @@ port budget.
      - Run
    * - Mean arrival of the top's ``ck_core`` registers after the pin,
        flow's estimate after the clock tree
-     - 486.1
-     - 316.6
-     - ``release``
+     - 483.8
+     - 312.1
+     - ``core-reset``
    * - Latest flop or SRAM of both levels after routing (limit 600)
-     - 508.9
-     - 318.0
-     - ``release``
+     - 509.6
+     - 321.6
+     - ``core-reset``
    * - Skew outside the scheduled groups after routing, ``aclk`` registers
        included (limit 100)
-     - 71.5
-     - 40.5
-     - ``release``
+     - 58.8
+     - 35.0
+     - ``core-reset``
    * - Mean arrival inside the partition, from its own pin
      - 181.6
      - 109.0
@@ -322,9 +322,9 @@ they exchange data with.
      - Run
    * - Mean arrival of the ``aclk`` registers against the top's ``ck_core``
        registers, after routing
-     - +46.7
-     - +0.2
-     - ``release``
+     - +30.0
+     - -1.9
+     - ``core-reset``
 
 The ``aclk`` balance is not a scheduled offset. The project's clock check
 holds the ``aclk`` registers, with every ``ck_core`` register outside the
@@ -351,7 +351,7 @@ write side of the capture FIFO and two scan chains. Its crossings into
    * - Insertion from the top's pin to the partition's registers at SS
        (limit 350)
      - at most 111.1 ps
-     - ``release``
+     - ``core-reset``
    * - Skew inside the partition at SS (limit 80)
      - 3.9 ps
      - ``channel-resized``
@@ -368,9 +368,9 @@ still lie close to the ports:
   at FF, planned +40 and +20, run ``channel-resized``). They drive the
   partition's staging read request to the top, which is inside the block.
   The PHY outputs leave registers without offset.
-* The top clocks its 32 SRAMs early by plan (-62.2 ps at SS and -37.0 ps at
+* The top clocks its 32 SRAMs early by plan (-62.7 ps at SS and -38.3 ps at
   FF, planned -65 and -40, measured on the databases of run
-  ``release``). The SRAMs are macros, not registers, so this is no
+  ``core-reset``). The SRAMs are macros, not registers, so this is no
   port register offset. No pin reaches an SRAM: client write data
   (``clP_req_wdata``) goes into a register at the port, enabled by the
   accepted write, and the staging SRAM is written from it one cycle later,
@@ -570,12 +570,12 @@ chain 255 shifts on ``aclk``.
      - 471
      - 102,281
      - 567
-     - ``release``
+     - ``core-reset``
 
 The shift cycles are those of the project's shift simulation, which passes
-through every chain of both levels (run ``release``). Shift setup at
-SS is +220.4 ps at the top (estimate) and +692.5 ps in the partition (run
-``release``). No test patterns have been generated.
+through every chain of both levels (run ``core-reset``). Shift setup at
+SS is +232.6 ps at the top (estimate) and +692.5 ps in the partition (run
+``core-reset``). No test patterns have been generated.
 
 
 PHY contract
@@ -752,7 +752,7 @@ Two checks are made on the collected views:
      - pass (10 ps)
    * - The same, setup
      - TT
-     - -2.7 to +1.0 ps, mean 1.10 ps
+     - -2.7 to +1.0 ps, mean 1.09 ps
      - pass (10 ps)
    * - The same, hold
      - TT
@@ -760,7 +760,7 @@ Two checks are made on the collected views:
      - pass (10 ps)
    * - The same, setup
      - FF
-     - -2.7 to +0.8 ps, mean 0.87 ps
+     - -2.4 to +0.8 ps, mean 0.87 ps
      - pass (10 ps)
    * - The same, hold
      - FF
@@ -769,12 +769,12 @@ Two checks are made on the collected views:
    * - The same in ``shift``, 6,624 pins (the scan pins included), setup
        and hold
      - SS, TT, FF
-     - at most 2.9 ps apart, mean 0.66 to 1.42 ps
+     - at most 2.9 ps apart, mean 0.67 to 1.43 ps
      - pass (10 ps)
 
 The tolerance of 10 ps is the constraints' hold uncertainty. The figures come
-from run ``release``: the views that ``make handoff`` collected from the
-databases that the run signed off (release 1.0, commit ``e4ea1a7``). The
+from run ``core-reset``: the views that ``make handoff`` collected from the
+databases that the run signed off (commit ``0261831``). The
 check was seen to fail with the SS view given as the TT one (up to 166 ps
 apart, run ``handoff-modes``). The eight
 ``phy_pe_n`` pins are reported and not judged. Their paths are bounded by a
@@ -787,13 +787,17 @@ hand-off SDC of the top, of the mode compared.
 What was run
 ============
 
-Run ``release`` made release 1.0 at commit ``e4ea1a7``. ``make release``
-in a clean clone with an empty ``build/`` built both levels from synthesis,
-ran flat timing, the sign-off command on each level with ``--release``, the
-project's own checks and ``make handoff``. Both levels gave SIGNOFF PASS,
-the partition with 28 checks and the top with 30, each with its main figures
-equal to the record of run ``margin-signoff``; the seven own checks and the
-20 hand-off checks passed.
+The block that these notes describe is commit ``0261831``, release 1.0
+(commit ``e4ea1a7``) with the core reset repair. Run ``core-reset`` ran
+``make signoff`` in a clean clone at ``0261831``: both levels from synthesis
+(the partition's stages reused from a trial in the same build, their inputs
+unchanged), flat timing, the sign-off command on each level with
+``--record``, the project's own checks, then ``make handoff``. Both levels
+gave SIGNOFF PASS, the partition with 27 checks and the top with 29; the seven
+own checks and the 20 hand-off checks passed. Run ``reset-bench`` ran the
+sign-off command's function checks again at ``320d088``, whose testbench adds
+the core reset and staging checks, on the netlists of run ``core-reset``.
+The head has not been through a release run.
 
 .. list-table::
    :header-rows: 1
@@ -803,53 +807,52 @@ equal to the record of run ``margin-signoff``; the seven own checks and the
      - ``qdrc_channel``
      - ``kinnow_qdrc``
    * - Whole sign-off run
-     - SIGNOFF PASS with the release bars, 28 checks (``release``)
-     - SIGNOFF PASS with the release bars, 30 checks (``release``)
+     - SIGNOFF PASS, 27 checks (``core-reset``)
+     - SIGNOFF PASS, 29 checks (``core-reset``)
    * - Setup at SS, ``func`` and ``shift``
-     - +56.0 ps, +692.5 ps (``release``)
-     - +41.7 ps, +220.4 ps, estimate (``release``)
+     - +56.0 ps, +692.5 ps (``core-reset``)
+     - +16.7 ps, +232.6 ps, estimate (``core-reset``)
    * - Hold at FF, TT and SS
-     - +8.6 ps, +18.6 ps, +34.4 ps (``release``)
-     - +6.4 ps, +12.4 ps, +19.7 ps, estimate (``release``)
+     - +8.6 ps, +18.6 ps, +34.4 ps (``core-reset``)
+     - +7.1 ps, +13.5 ps, +24.2 ps, estimate (``core-reset``)
    * - Flat timing across both levels, both modes, SS and FF
      - Timed within the top
-     - No miss. Setup +47.3 ps at SS, hold +3.9 ps at FF. Across a
-       partition's edge +231.5 ps setup at SS and +15.9 ps hold at FF,
-       estimate (``release``)
+     - No miss. Setup +16.5 ps at SS, hold +8.1 ps at FF. Across a
+       partition's edge +128.9 ps setup at SS and +14.5 ps hold at FF,
+       estimate (``core-reset``)
    * - Testbench, RTL and gate level
      - Pass, 17 of 17 bench items and 24 of 24 gate-level items
-       (``release``)
+       (``core-reset``)
      - Pass, 32 of 32 bench items and 24 of 24 gate-level items
-       (``release``)
+       (``reset-bench``)
    * - Coverage of lines and branches, mutants caught
-     - 99.3%, 99.4%; 100%, 100% (``release``)
-     - 99.5%, 98.1%; 96.7%, 95% (``release``)
+     - 99.3%, 99.4%; 100%, 100% (``core-reset``)
+     - 99.5%, 98.1%; 96.7%, 95% (``reset-bench``)
    * - DRC, LVS
-     - Pass, pass (``release``)
-     - Pass, pass (``release``)
+     - Pass, pass (``core-reset``)
+     - Pass, pass (``core-reset``)
    * - Hold buffers (limit 8% and 10%), SLVT (limit 28%)
-     - 2.08%, 0.7% (``release``)
-     - 7.62%, 2.9% (``release``)
+     - 2.08%, 0.7% (``core-reset``)
+     - 7.26%, 2.2% (``core-reset``)
    * - Busy command slots, lowest of 16 ports (floor 94% at depth 8)
-     - 96.55% (``release``)
-     - 96.55% (``release``)
+     - 96.55% (``core-reset``)
+     - 96.55% (``reset-bench``)
    * - Own checks (scan shift, known outputs, floorplan, clock, cell and IR
        targets)
-     - 7 of 7 pass for both levels (``release``)
-     - 7 of 7 pass for both levels (``release``)
+     - 7 of 7 pass for both levels (``core-reset``)
+     - 7 of 7 pass for both levels (``core-reset``)
    * - Hand-off view checks
-     - 20 of 20 pass, SS, TT and FF in both modes (``release``)
+     - 20 of 20 pass, SS, TT and FF in both modes (``core-reset``)
      - The same checks
 
-Run ``closure`` (commit ``db04abc``) had passed the same whole sign-off
-before the client write data was registered, with +3.7 ps of setup at the
-top.
+Run ``release`` made release 1.0 with the release bars before the repair,
+with +41.7 ps of setup and +6.4 ps of hold at the top.
 
 Not run:
 
 * the sign-off's DRC deck on the whole die: it ran on 36 of the partition's
   135 windows and 365 of the top's 1,824, and does not judge the markers of
-  11 and 13 rules that stock blocks break too (run ``release``)
+  11 and 13 rules that stock blocks break too (run ``core-reset``)
 * timing with SRAM views at SS or FF, which the kit does not ship
 * flat timing at TT by the project's own script (the sign-off times TT)
 * test pattern generation, beyond the shift simulation through every chain
@@ -866,17 +869,39 @@ Known weaknesses
    * - Weakness
      - Figure
      - Run
-   * - The top's hold at FF rests on the ECO's margins at the client inputs,
-       found by flat timing. The thinnest path runs from
-       ``cl6_req_addr[14]`` into the port's command register.
-     - +3.9 ps at FF in flat timing (estimate); +6.4 ps at sign-off, on a scan shift path between the AXI4-Lite registers
-     - ``release``
+   * - An AXI4-Lite address can still be accepted at the third or fourth
+       ``ck_core`` edge after ``core_rst_n`` falls, while the registers
+       behind it are in reset, so the requirement that no port accepts a
+       transfer into logic in reset is not met in that window. Hold AXI4-Lite
+       traffic off while you assert ``core_rst_n``.
+     - Readies high at 5 ``aclk`` edges 2.5 to 3.9 ns after a fall
+       (``reset_fall``)
+     - ``reset-bench``
+   * - The top's setup at SS is thin. The worst path runs from
+       ``cl4_rsp_ready`` into the port's reorder read pointer, and 104 ps of
+       it are hold cells on the client input.
+     - +16.7 ps at sign-off, +16.5 ps in flat timing
+     - ``core-reset``
+   * - The top's hold at FF rests on the ECO's margins.
+     - +7.1 ps at sign-off (read data into partition 2); +8.1 ps in flat
+       timing (between two AXI4-Lite registers), estimate
+     - ``core-reset``
    * - The flow balances ``aclk`` against its 86 crossing registers on the
-       clock tree's estimate (-0.1 ps at SS). After routing the ``aclk``
-       registers lie 46.7 ps after the top's mean at SS, inside the skew
+       clock tree's estimate (-2.3 ps at SS). After routing the ``aclk``
+       registers lie 30.0 ps after the top's mean at SS, inside the skew
        target but not where the flow put them.
-     - +46.7 ps at SS, +0.2 ps at FF; joint skew 71.5 and 40.5 ps
-     - ``release``
+     - +30.0 ps at SS, -1.9 ps at FF; joint skew 58.8 and 35.0 ps
+     - ``core-reset``
+   * - A clear has failed when PE# is still low at the synchronizer 64
+       cycles after the clear is sent, so PE# must rise at the pin about 61
+       cycles after the clear leaves the PHY port, not 64 as the PHY
+       contract above states.
+     - about 61 cycles
+     - read in the RTL
+   * - No test drives a channel fatal by ``RETURN_TIMEOUT``. The failed-clear
+       and repeated-replay routes are tested.
+     - none
+     - read in the testbench
    * - The workload figure rests on 4,000 measured cycles. The throughput
        model gives 96.69% over 150,000.
      - 96.55%
@@ -884,11 +909,11 @@ Known weaknesses
    * - The top's own logic is 2.4 times its first estimate of 17,000 cells,
        and the partition 30,037 cells against 26,000. The specification's
        size section now plans 41,000 and 30,000.
-     - 41,239 cells synthesized
-     - ``release``
+     - 40,682 cells synthesized
+     - ``core-reset``
    * - Two mutants of the top survive the testbench. One was proved to change
        no output at the ports. The other stays hidden only while every read
        returns within the PHY contract's 14 cycles, so a PHY that answers
        later would expose it.
      - 29 of 30 caught, 19 of 20 control mutants
-     - ``top-routed``, ``top-grid``
+     - ``top-routed``, ``reset-bench``

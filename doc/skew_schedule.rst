@@ -243,8 +243,7 @@ at SS and FF. It fails when a scheduled offset lies more than 20 ps from its
 plan or above 150 ps, or when the skew of every ``ck_core`` register outside
 the groups of both levels, the ``aclk`` registers included, exceeds 100 ps.
 The table is its output (``build/checks/clocks/skew_schedule.rst``) on the
-databases that run ``release`` judged and built (release 1.0, commit
-``e4ea1a7``); its figures equal those of run ``margin-signoff``. The
+databases that run ``core-reset`` judged and built (commit ``0261831``). The
 partition's issue group is measured within
 the partition, from its clock pin; the top's figures count from the top's
 ``ck_core`` pin.
@@ -259,24 +258,24 @@ the partition, from its clock pin; the top's figures count from the top's
      - ``ck_core`` skew outside groups, ``aclk`` included (ps)
      - Partition balances (ps)
    * - SS
-     - 508.9
-     - 71.5
-     - +6.3 to +26.4
+     - 509.6
+     - 58.8
+     - +5.3 to +23.8
    * - FF
-     - 318.0
-     - 40.5
-     - -3.7 to +8.7
+     - 321.6
+     - 35.0
+     - -0.4 to +12.2
 
 After the clock tree (stage ``9_skew``) the flow estimated the partitions'
-balances at -7.9 to +8.9 ps at SS, and the ``aclk`` registers at -0.1 ps at SS
-and -39.3 ps at FF against their 86 crossing registers. After routing the
-clock check measures the partitions' balances at +6.3 to +26.4 ps at SS and
-the ``aclk`` registers at +46.7 ps at SS and +0.2 ps at FF against the top's
+balances at -6.2 to +8.9 ps at SS, and the ``aclk`` registers at -2.3 ps at SS
+and -30.1 ps at FF against their 86 crossing registers. After routing the
+clock check measures the partitions' balances at +5.3 to +23.8 ps at SS and
+the ``aclk`` registers at +30.0 ps at SS and -1.9 ps at FF against the top's
 registers, because the flow's estimate of the top's clock wires differs from
 their extraction and the crossing registers are not the top's mean. The routed
 figures are the ones that count, and they keep the joint skew within the
-target (71.5 ps at SS, 40.5 ps at FF). On the layout of run ``closure`` the
-same figures were +0.0 to +22.4 ps, and +16.5 and -17.7 ps.
+target (58.8 ps at SS, 35.0 ps at FF). On the layout of run ``release`` the
+same figures were +6.3 to +26.4 ps, and +46.7 and +0.2 ps.
 
 
 Sign-off
