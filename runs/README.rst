@@ -393,3 +393,7 @@ Testbench runs
      - 0c7599e
      - ``.ci/run`` in a clean clone with an empty HOME
      - 10 of 10 steps pass in 21 minutes
+   * - ci-trial
+     - 5d4cba3
+     - ``.ci/run`` in a clean clone with an empty HOME
+     - 10 of 10 steps pass in 19 minutes
