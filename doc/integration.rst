@@ -619,8 +619,10 @@ of each field under "Address inversion and parity" and "Data bus inversion".
      - A configuration write on port a's slot (``phyC_cfg`` = 1, ``ld`` = 1,
        ``write`` = 1, register 3 in address bits [7:0], data 8'h01 in bits
        [15:8], no write data, port b idle). The clear leaves the PHY port 13
-       cycles after the last access, or later while reads are outstanding. A
-       clear that has not brought PE# high within 64 cycles has failed.
+       cycles after the later of the stop and the last access, or later while
+       reads are outstanding. A clear has failed when PE# is still low at the
+       pin at the 60th ``ck_core`` edge after the clear leaves the PHY port.
+       It times out 2 cycles later.
    * - Read after write
      - A read returns the latest write to its address in command order at the
        device pins, on either port, even when it reaches the device fewer than
@@ -892,12 +894,6 @@ Known weaknesses
        target but not where the flow put them.
      - +30.0 ps at SS, -1.9 ps at FF; joint skew 58.8 and 35.0 ps
      - ``core-reset``
-   * - A clear has failed when PE# is still low at the synchronizer 64
-       cycles after the clear is sent, so PE# must rise at the pin about 61
-       cycles after the clear leaves the PHY port, not 64 as the PHY
-       contract above states.
-     - about 61 cycles
-     - read in the RTL
    * - No test drives a channel fatal by ``RETURN_TIMEOUT``. The failed-clear
        and repeated-replay routes are tested.
      - none

@@ -63,10 +63,13 @@ in the package and both levels follow.
      - 10
      - Cycles in which the command pipeline and the PHY port must stay idle
        before the clear is sent. The clear leaves the PHY port 13 cycles after
-       the last access, or later while reads are outstanding.
+       the later of the stop and the last access, or later while reads are
+       outstanding.
    * - ``CLEAR_TIMEOUT``
      - 64
-     - Cycles a clear may take to bring PE# high
+     - Cycles a clear may take to bring PE# high, counted from the decision
+       to send it, 2 cycles before it leaves the PHY port, and tested on the
+       synchronized PE#
    * - ``RETURN_TIMEOUT``
      - 64
      - Cycles a replay may wait for the read data of the stopped accesses
@@ -528,12 +531,13 @@ When the synchronized PE# goes low, the unit replays the window:
 #. It stops both ports' picks and freezes the window. The window shifts once
    more in the first stop cycle to take in the last pick, and then nothing
    shifts out, no read data of the window is released and no staging slot is
-   freed until the replay ends.
+   freed until the replay ends. The stop takes effect 2 cycles after the
+   first ``ck_core`` edge that samples PE# low.
 #. The accesses already in the command pipeline leave the PHY port.
-#. It waits until ``CLEAR_WAIT`` cycles have passed since the last access left
-   the PHY port, and until every read issued before the stop has returned (the
-   outstanding-read count of each port is zero). The data of every read in
-   the window is discarded.
+#. It waits until ``CLEAR_WAIT`` cycles have passed since the later of the
+   stop and the last access on the PHY port, and until every read issued
+   before the stop has returned (the outstanding-read count of each port is
+   zero). The data of every read in the window is discarded.
 #. It sends the configuration write that clears the device's parity-error flag
    and waits for PE# to go high. A clear that has not brought PE# high within
    ``CLEAR_TIMEOUT`` cycles has failed. The failure is counted and the clear is
@@ -568,8 +572,8 @@ A channel goes fatal in any of these cases:
   the replay before,
 * the ``FATAL_CLEARS`` = 4th clear in a row fails (a clear that succeeds
   resets the count),
-* reads are still outstanding ``RETURN_TIMEOUT`` cycles after the last command
-  left the PHY port.
+* reads are still outstanding ``RETURN_TIMEOUT`` cycles after the later of the
+  stop and the last command on the PHY port.
 
 A fatal channel sends no more commands to the PHY and ignores read data from
 it. Picks go on and drain the FIFOs and pick queues, and the window shifts.

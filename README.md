@@ -156,9 +156,6 @@ Known weaknesses:
   two AXI4-Lite registers);
 - after routing the `aclk` registers lie 30.0 ps after the top's mean at SS;
   the joint skew, 58.8 ps, is within the target;
-- `CLEAR_TIMEOUT` counts from the cycle in which the clear is sent and tests
-  the synchronized PE#, so PE# must rise at the pin about 61 cycles after the
-  clear leaves the PHY port, not the 64 that the integration notes give;
 - no test drives a channel fatal by `RETURN_TIMEOUT`; only the failed-clear
   and repeated-replay routes are tested;
 - the simulator misses a `ck_core` edge in one process when another resumes
