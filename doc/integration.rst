@@ -503,20 +503,22 @@ and release them. Each is active low and asynchronous at its pin.
    * - ``core_rst_n``
      - South edge, M5, x = 379.692 um
      - Hold ``core_rst_n`` low for at least two ``ck_core`` cycles. It is
-       synchronized to ``ck_core`` by two flops, and the internal core reset
-       starts up to two cycles after the pin falls and ends 24 cycles after
-       the synchronized release. Each partition receives this stretched
-       reset, registers it and synchronizes it into each read clock. While it
-       is active every queue, window, FIFO and slot pool is emptied and every
-       register takes its reset value. Client ready and ``clP_rsp_valid`` are
-       0 at every ``ck_core`` edge more than two cycles after the pin falls.
+       synchronized to ``ck_core`` by two flops. With the fall between
+       ``ck_core`` edges E0 and E1, the synchronized reset falls after E2 and
+       the internal core reset starts after E4, so registers take their reset
+       values from E5 on. It ends 24 cycles after the synchronized release.
+       Each partition receives this stretched reset, registers it and
+       synchronizes it into each read clock. While it is active every queue,
+       window, FIFO and slot pool is emptied and every register takes its
+       reset value. Client ready and ``clP_rsp_valid`` are 0 at every
+       ``ck_core`` edge from E3 on. The AXI4-Lite ``awready``, ``wready`` and
+       ``arready`` can be high at E3 or E4, before the internal core reset
+       starts, and are 0 at every ``aclk`` edge from E5 on.
        ``phyC_x_ld`` and ``phyC_cfg`` are 0, and each write word is the
-       poisoned one (72'hFC_FFFF_FFFF_FFFF_FFFF with 4'hF), from up to five
-       cycles after ``core_rst_n`` falls. The AXI4-Lite ``awready``,
-       ``wready`` and ``arready`` are 0 at every ``aclk`` edge four or more
-       ``ck_core`` cycles after the pin falls. Requests accepted before it get
-       no response, and read data that the PHY returns for commands issued
-       before it is discarded.
+       poisoned one (72'hFC_FFFF_FFFF_FFFF_FFFF with 4'hF), from E7 on.
+       Requests accepted before the reset get no response, an AXI4-Lite
+       transaction accepted before it completes with OKAY, and read data that
+       the PHY returns for commands issued before it is discarded.
    * - ``aresetn``
      - East edge, M4, y = 149.772 um
      - Hold ``aresetn`` low for at least four ``aclk`` cycles. It is
@@ -871,14 +873,6 @@ Known weaknesses
    * - Weakness
      - Figure
      - Run
-   * - An AXI4-Lite address can still be accepted at the third or fourth
-       ``ck_core`` edge after ``core_rst_n`` falls, while the registers
-       behind it are in reset, so the requirement that no port accepts a
-       transfer into logic in reset is not met in that window. Hold AXI4-Lite
-       traffic off while you assert ``core_rst_n``.
-     - Readies high at 5 ``aclk`` edges 2.5 to 3.9 ns after a fall
-       (``reset_fall``)
-     - ``reset-bench``
    * - The top's setup at SS is thin. The worst path runs from
        ``cl4_rsp_ready`` into the port's reorder read pointer, and 104 ps of
        it are hold cells on the client input.

@@ -717,29 +717,35 @@ Resets at the ports
 Core reset
 ----------
 
-The internal core reset starts up to two cycles after ``core_rst_n`` falls and
-ends 24 cycles after the synchronized release. Hold ``core_rst_n`` low for at
-least two ``ck_core`` cycles. Until the core reset ends:
+Number the ``ck_core`` edges from the fall of ``core_rst_n``: E0 is the last
+edge before it, and E1, E2 and so on follow. The synchronized reset falls
+after E2 and the internal core reset starts after E4, so every register takes
+its reset value from E5 on. The internal core reset ends 24 cycles after the
+synchronized release. Hold ``core_rst_n`` low for at least two ``ck_core``
+cycles. Until the core reset ends:
 
 * every ``clP_req_ready`` and ``clP_rsp_valid`` is 0 at every ``ck_core`` edge
-  more than two cycles after ``core_rst_n`` falls,
+  from E3 on, more than two cycles after ``core_rst_n`` falls,
+* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` close at the first
+  ``aclk`` edge after E2. A ready can be high at E3 or E4 and is 0 at every
+  ``aclk`` edge from E5 on, so the readies close before the logic behind them
+  is in reset,
 * ``phyC_x_ld`` and ``phyC_cfg`` are 0, and each write word is the poisoned
   one (``phyC_x_wdata`` = 72'hFC_FFFF_FFFF_FFFF_FFFF with ``phyC_x_wdinv`` =
-  4'hF), from up to five cycles after ``core_rst_n`` falls,
-* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 at every
-  ``aclk`` edge four or more ``ck_core`` cycles after ``core_rst_n`` falls,
+  4'hF), at every edge from E7 on, two cycles after the internal core reset
+  starts,
 * every register takes its reset value.
 
 Requests accepted before the reset get no response, and responses waiting for
 the client are dropped. A write accepted before the reset has either taken
 effect, not taken effect, or been stored poisoned, so that a later read of its
 address returns the old data, the new data or status uncorrectable. Read data
-returning from the PHY for commands issued before the reset is discarded.
-An AXI4-Lite transaction whose address was accepted up to four cycles after
-``core_rst_n`` fell completes with OKAY. A write's effect may be lost to the
-reset, and a read may return 0. After the reset ends, a request in the first
-cycle with ready high is accepted and served normally, and so is an AXI4-Lite
-access in the first cycle with its ready high.
+returning from the PHY for commands issued before the reset is discarded. An
+AXI4-Lite transaction accepted before the core reset started completes with
+OKAY. A write's effect may be lost to the reset, and a read may return 0.
+After the reset ends, a request in the first cycle with ready high is accepted
+and served normally, and so is an AXI4-Lite access in the first cycle with its
+ready high.
 
 AXI reset
 ---------

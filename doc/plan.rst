@@ -585,31 +585,36 @@ stays fatal until ``core_rst_n``.
 Core reset
 ----------
 
-``core_rst_n`` is synchronized to ``ck_core`` by two flops, and the internal
-core reset is held for ``RESET_STRETCH`` = 24 cycles after the synchronized
-release. Each partition receives this stretched reset on its ``core_rst_n``
-pin, registers it once and synchronizes it into each rclk domain. Every flop
-has a synchronous reset, so the clocks run during reset.
+``core_rst_n`` is synchronized to ``ck_core`` by two flops. The internal
+core reset, stretched from it, starts two cycles after the synchronized reset
+and is held for ``RESET_STRETCH`` = 24 cycles after the synchronized release.
+With the fall between edges E0 and E1, the synchronized reset falls after E2
+and the internal core reset after E4. Each partition receives this stretched
+reset on its ``core_rst_n`` pin, registers it once and synchronizes it into
+each rclk domain. Every flop has a synchronous reset, so the clocks run during
+reset.
 
 While the internal core reset is active:
 
 * every type FIFO, pick queue, window, capture FIFO and slot pool is emptied,
   and every register takes its reset value,
-* client ready and response valid are 0 from the synchronized reset onward,
-  one cycle before the stretched reset begins, because both resets gate them
-  at the pins,
-* PHY ``ld`` and ``phyC_cfg`` are 0,
-* the AXI4-Lite ``awready``, ``wready`` and ``arready`` are 0 from the first
-  ``aclk`` edge after the synchronized reset, so an address can still be
-  accepted up to four cycles after the pin falls,
+* client ready and response valid are 0 from E3 on, because the synchronized
+  and the stretched reset both gate them at the pins,
+* the AXI4-Lite ``awready``, ``wready`` and ``arready`` close at the first
+  ``aclk`` edge after the synchronized reset, so the last edge at which one
+  can be high is E4, before any register is in reset,
+* PHY ``ld`` and ``phyC_cfg`` are 0 from E7 on, two cycles after the internal
+  core reset starts, because each partition registers the reset once,
 * no response is sent, and the responses to requests accepted before the
   reset are dropped,
 * the write-data stages drive a poisoned codeword.
 
-The AXI4-Lite readies are not gated at the pins like client ready. The
-synchronized reset can fall at a ``ck_core`` edge between two ``aclk`` edges,
-and a path from there to the pin would have 60 ps after the 940 ps that the
-AXI4-Lite budget keeps for the master.
+The AXI4-Lite readies are ``aclk`` registers and are not gated at the pins
+like client ready. The synchronized reset can fall at a ``ck_core`` edge
+between two ``aclk`` edges, and a path from there to the pin would have 60 ps
+after the 940 ps that the AXI4-Lite budget keeps for the master. The first
+``aclk`` edge after the synchronized reset can come two ``ck_core`` cycles
+later, so the stretched reset starts two cycles after the synchronized one.
 
 The poisoned codeword is data 0 with check bits 8'h03, which are the check bits
 of 0 with bits 0 and 1 flipped. Its syndrome 0x03 equals no column, so it reads
