@@ -223,17 +223,19 @@ set eco_hold_margin 2
 # ck_core register, lies a few ps earlier at FF than the top's own, because
 # the partitions' registers arrive early there. The client inputs missed hold
 # by up to 2.0 ps there, and sign-off, which takes each corner's reference
-# alone, read them down to -0.8 ps at FF. Their paths are therefore repaired
-# for 5 ps more hold than the constraints ask. The write data and the write
-# flag take the margin too, because they end at flops and a clock gate, now
-# that the write data is registered ahead of the staging SRAM. The ECO may use
-# the kit's delay cells for this, since the same margin on every input with
-# buffers alone took 3,800 cells and the hold buffers over their share.
+# alone, read them down to -0.8 ps at FF. With 5 ps more hold, a later layout
+# still missed by 0.1 ps in flat timing (cl12_rsp_ready into its response
+# tag), so their paths are repaired for 8 ps more hold than the constraints
+# ask. The write data and the write flag take the margin too, because they end
+# at flops and a clock gate, now that the write data is registered ahead of
+# the staging SRAM. The ECO may use the kit's delay cells for this, since the
+# same margin on every input with buffers alone took 3,800 cells and the hold
+# buffers over their share.
 set eco_input_hold_ports {
   ck_core {cl*_req_* cl*_rsp_ready}
 }
 set eco_hold_cells {HB*xp67_ASAP7_75t_*}
-set eco_input_hold_margin 5
+set eco_input_hold_margin 8
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
