@@ -550,8 +550,13 @@ module kinnow_qdrc_tb;
   localparam logic [31:0] ID_VALUE      = 32'h4B51_0001;
 
   // Allow 8 cycles from core_rst_n falling to every output showing the reset, for the synchronizer, the
-  // partition's own reset register, the output registers and a cycle of margin
+  // two cycles by which the stretched reset follows it, the partition's own reset register, the output
+  // registers and a cycle of margin
   localparam int RESET_REACH = 8;
+
+  // poisoned write word as driven in a core reset
+  localparam logic [71:0] POISON_DRIVEN      = 72'hFC_FFFF_FFFF_FFFF_FFFF;
+  localparam logic [3:0]  POISON_DRIVEN_DINV = 4'hF;
 
   // run settings
   string       test_name;
@@ -1766,8 +1771,18 @@ module kinnow_qdrc_tb;
 
   // Falls of core_rst_n between two ck_core edges. E0 is the last edge before the fall and E1, E2 and so on
   // follow it, so with the fall anywhere between E0 and E1 the client ports must be closed from E3 on.
-  int  open_axi_edges;
-  real open_axi_latest;
+  int  stopped_edge;
+  int  ready_after_fall_count;
+  int  ready_after_fall_edge;
+
+  typedef struct {
+    int    edge_index;
+    real   since;
+    string names;
+    string taken;
+  } ready_sample_t;
+
+  ready_sample_t early_readies [$];
 
   // Sample the master's valids between aclk edges. The master drives them from tasks, and the simulator
   // can show a task's update at an edge to other processes that run at that same edge.
@@ -1802,20 +1817,46 @@ module kinnow_qdrc_tb;
     return names;
   endfunction
 
-  // Check the AXI4-Lite readies at each aclk edge up to the end of the reset. The readies are registers on
-  // aclk fed from the ck_core reset, so they may still be high up to four periods after the fall, which is
-  // counted and shown rather than failed. After the reset each ready must take, in its first high cycle, the
-  // transfer that waited for it.
+  function automatic string axi_taken();
+    if ((axi_offered & {s_axi_awready, s_axi_wready, s_axi_arready}) == 3'b000)
+      return "nothing";
+    return $sformatf("write address %0d, write data %0d, read address %0d", axi_offered[2] && s_axi_awready,
+                     axi_offered[1] && s_axi_wready, axi_offered[0] && s_axi_arready);
+  endfunction
+
+  // Find the first ck_core edge at which every PHY port is stopped and poisoned
+  task automatic watch_phy_ports(real fall_at, int last_edge);
+    bit all;
+    stopped_edge = 0;
+    for (int edge_index = 1; edge_index <= last_edge && stopped_edge == 0; edge_index++) begin
+      @(posedge ck_core);
+      all = 1;
+      for (int p = 0; p < CLIENTS; p++)
+        all &= phy_ld[p] === 1'b0 && phy_cfg[p / 2] === 1'b0 && phy_wdata[p] === POISON_DRIVEN
+               && phy_wdinv[p] === POISON_DRIVEN_DINV;
+      if (all)
+        stopped_edge = edge_index;
+    end
+    if (stopped_edge == 0)
+      report_error($sformatf("PHY ports not all stopped and poisoned by E%0d, the end of the core reset", last_edge));
+    else if (stopped_edge > 7)
+      report_error($sformatf("PHY ports all stopped and poisoned first at E%0d, %0.2f ns after core_rst_n fell, later than E7",
+                             stopped_edge, $realtime - fall_at));
+  endtask
+
+  // Check the AXI4-Lite readies at each aclk edge up to the end of the reset. A ready high at E5 or later
+  // fails at once. One high at E4 or earlier is kept until the PHY ports have shown where the reset starts.
+  // After the reset each ready must take, in its first high cycle, the transfer that waited for it.
   task automatic watch_axi_readies(real e0_at, real fall_at, int last_edge);
     real since;
     int edge_index;
     int address_edge;
     int data_edge;
     int read_edge;
-    string taken;
     address_edge = 0;
     data_edge = 0;
     read_edge = 0;
+    early_readies.delete();
     do begin
       @(posedge aclk);
       since = $realtime - fall_at;
@@ -1823,22 +1864,13 @@ module kinnow_qdrc_tb;
 
       // inside the reset
       if (edge_index <= last_edge) begin
-        if (axi_readies_high() == "" || since <= 2.0 * period_ns)
+        if (axi_readies_high() == "")
           continue;
-        if (since > 4.0 * period_ns) begin
-          report_error($sformatf("AXI:%s high at E%0d, %0.2f ns after core_rst_n fell", axi_readies_high(),
-                                 edge_index, since));
-          continue;
-        end
-        taken = "nothing";
-        if ((axi_offered & {s_axi_awready, s_axi_wready, s_axi_arready}) != 3'b000)
-          taken = $sformatf("write address %0d, write data %0d, read address %0d", axi_offered[2] && s_axi_awready,
-                            axi_offered[1] && s_axi_wready, axi_offered[0] && s_axi_arready);
-        open_axi_edges++;
-        if (since > open_axi_latest)
-          open_axi_latest = since;
-        note($sformatf("AXI:%s still high at E%0d, %0.2f ns after core_rst_n fell, taking %s", axi_readies_high(),
-                       edge_index, since, taken));
+        if (edge_index >= 5)
+          report_error($sformatf("AXI:%s high at E%0d, %0.2f ns after core_rst_n fell, taking %s", axi_readies_high(),
+                                 edge_index, since, axi_taken()));
+        else
+          early_readies.push_back('{edge_index, since, axi_readies_high(), axi_taken()});
         continue;
       end
 
@@ -1867,6 +1899,28 @@ module kinnow_qdrc_tb;
       note($sformatf("AXI awready, wready and arready high again at E%0d, E%0d and E%0d, each taking what waited",
                      address_edge, data_edge, read_edge));
   endtask
+
+  // Judge the readies seen up to E4. The PHY ports stop two cycles after the logic behind the AXI4-Lite port
+  // enters reset, so a ready high at stopped_edge - 2 or later hands its transfer to logic in reset.
+  function automatic void check_early_readies();
+    if (stopped_edge == 0)
+      return;
+    note($sformatf("PHY ports stopped and poisoned from E%0d, so the logic behind AXI4-Lite is in reset from E%0d",
+                   stopped_edge, stopped_edge - 2));
+    foreach (early_readies[i]) begin
+      if (early_readies[i].edge_index >= stopped_edge - 2) begin
+        report_error($sformatf("AXI:%s high at E%0d, %0.2f ns after core_rst_n fell, taking %s, with the logic behind it in reset from E%0d",
+                               early_readies[i].names, early_readies[i].edge_index, early_readies[i].since,
+                               early_readies[i].taken, stopped_edge - 2));
+      end else if (early_readies[i].edge_index >= 3) begin
+        ready_after_fall_count++;
+        if (early_readies[i].edge_index > ready_after_fall_edge)
+          ready_after_fall_edge = early_readies[i].edge_index;
+        note($sformatf("AXI:%s still high at E%0d, %0.2f ns after core_rst_n fell, taking %s", early_readies[i].names,
+                       early_readies[i].edge_index, early_readies[i].since, early_readies[i].taken));
+      end
+    end
+  endfunction
 
   // Offer a write of SCRATCH and a read of ID in the same aclk cycle. Across a core reset the read may
   // return 0.
@@ -1963,6 +2017,7 @@ module kinnow_qdrc_tb;
 
                 fork
                   watch_client_ports(fall_at, last_edge);
+                  watch_phy_ports(fall_at, last_edge);
                   watch_axi_readies(e0_at, fall_at, last_edge);
                   begin
                     repeat (low_edges) @(posedge ck_core);
@@ -1994,6 +2049,7 @@ module kinnow_qdrc_tb;
                       flushed[p].delete();
                   end
                 join
+                check_early_readies();
               end
             join
           end
@@ -2035,15 +2091,15 @@ module kinnow_qdrc_tb;
     low_edges     = '{1, 2, 2, 1, 8, 8, 1, 30, 2, 3};
     rise_fraction = '{0.5, 0.4, 0.6, 0.2, 0.5, 0.5, 0.9, 0.3, 0.1, 0.7};
     busy_axi      = '{0, 0, 1, 1, 0, 1, 1, 0, 0, 1};
-    note("core_rst_n falls between ck_core edges in mid-traffic: client ports closed from E3, AXI4-Lite readies from four periods after the fall");
-    open_axi_edges = 0;
-    open_axi_latest = 0.0;
+    note("core_rst_n falls between ck_core edges in mid-traffic: client ports closed from E3, PHY ports stopped by E7, AXI4-Lite readies closed from E5 and before the logic behind them is in reset");
+    ready_after_fall_count = 0;
+    ready_after_fall_edge = 0;
     all_traffic(50, 100, 100, 5);
     wait_cycles(100);
     for (int i = 0; i < 10; i++)
       reset_fall_pulse(fall_fraction[i], aclk_at_first[i], low_edges[i], rise_fraction[i], busy_axi[i]);
-    note($sformatf("AXI4-Lite readies still high at %0d aclk edges between two and four periods after a fall, the latest %0.2f ns after it",
-                   open_axi_edges, open_axi_latest));
+    note($sformatf("AXI4-Lite readies still high at %0d aclk edges from E3 on, the latest at E%0d, each before the logic behind them was in reset",
+                   ready_after_fall_count, ready_after_fall_edge));
     drain(3000);
     sweep(5);
   endtask
