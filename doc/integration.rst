@@ -505,8 +505,8 @@ and release them. Each is active low and asynchronous at its pin.
      - Hold ``core_rst_n`` low for at least two ``ck_core`` cycles. It is
        synchronized to ``ck_core`` by two flops. With the fall between
        ``ck_core`` edges E0 and E1, the synchronized reset falls after E2 and
-       the internal core reset starts after E4, so registers take their reset
-       values from E5 on. It ends 24 cycles after the synchronized release.
+       the internal core reset starts after E4. It ends 24 cycles after the
+       synchronized release.
        Each partition receives this stretched reset, registers it and
        synchronizes it into each read clock. While it is active every queue,
        window, FIFO and slot pool is emptied and every register takes its

@@ -719,10 +719,9 @@ Core reset
 
 Number the ``ck_core`` edges from the fall of ``core_rst_n``: E0 is the last
 edge before it, and E1, E2 and so on follow. The synchronized reset falls
-after E2 and the internal core reset starts after E4, so every register takes
-its reset value from E5 on. The internal core reset ends 24 cycles after the
-synchronized release. Hold ``core_rst_n`` low for at least two ``ck_core``
-cycles. Until the core reset ends:
+after E2 and the internal core reset starts after E4. It ends 24 cycles after
+the synchronized release. Hold ``core_rst_n`` low for at least two
+``ck_core`` cycles. Until the core reset ends:
 
 * every ``clP_req_ready`` and ``clP_rsp_valid`` is 0 at every ``ck_core`` edge
   from E3 on, more than two cycles after ``core_rst_n`` falls,
