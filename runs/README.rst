@@ -305,6 +305,50 @@ them.
      - 0
      - 11,865.8
      - 2026-12-22-core-reset.rst
+   * - lead-trial
+     - 6c1ee70
+     - kinnow_qdrc
+     - ``make top`` on a copy of the build of ``core-reset``, stretched core reset two cycles behind the synchronized one; flat timing missed hold by 0.1 ps at FF on a client input
+     - +23.7 (flow)
+     - 0
+     - +3.7 at FF (flow), -0.1 flat
+     - 0
+     - 0
+     - 11,832.6
+     - 2026-12-23-reset-lead.rst
+   * - lead-trial
+     - 9353f8e
+     - kinnow_qdrc
+     - the same with 8 ps of extra ECO hold on the client inputs, up from 5
+     - +21.5 (flow, flat +24.7)
+     - 0
+     - +5.8 at FF (flow, flat +2.9)
+     - 0
+     - 0
+     - 11,832.6
+     - 2026-12-23-reset-lead.rst
+   * - reset-lead
+     - 9dac733
+     - qdrc_channel
+     - ``make signoff`` on the build of ``lead-trial``, no layout stage run again; whole sign-off with ``--record`` SIGNOFF PASS (27 checks), the figures of ``core-reset``
+     - +56.0 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0
+     - 6,725.6
+     - 2026-12-23-reset-lead.rst
+   * - reset-lead
+     - 9dac733
+     - kinnow_qdrc
+     - the same ``make signoff``: flat timing, whole sign-off with ``--record`` SIGNOFF PASS (29 checks); own checks 7 of 7; then ``make handoff``, 20 of 20
+     - +21.5 (flat +24.7, +12.2 sign-off)
+     - 0
+     - +5.8 at FF (flat +2.9, +5.9 sign-off)
+     - 0
+     - 0
+     - 11,832.6
+     - 2026-12-23-reset-lead.rst
 
 Testbench runs
 ==============
@@ -397,3 +441,7 @@ Testbench runs
      - 5d4cba3
      - ``.ci/run`` in a clean clone with an empty HOME
      - 10 of 10 steps pass in 19 minutes
+   * - ci-trial
+     - 9dac733
+     - ``.ci/run`` in a clean clone with an empty HOME
+     - 10 of 10 steps pass in 25 minutes

@@ -3,20 +3,20 @@ kinnow_qdrc,bench_queue_depth,8
 kinnow_qdrc,bench_slot_busy_min_pct,96.55
 kinnow_qdrc,bench_workload_end_ns,4438.5
 kinnow_qdrc,bench_workload_start_ns,438.5
-kinnow_qdrc,cell_area_um2,11958.3
+kinnow_qdrc,cell_area_um2,11925
 kinnow_qdrc,core_area_um2,177357
 kinnow_qdrc,die_area_um2,179497
 kinnow_qdrc,excepted_endpoints,296
 kinnow_qdrc,exceptions,16
-kinnow_qdrc,hold_slack_ns,0.007118
+kinnow_qdrc,hold_slack_ns,0.005929
 kinnow_qdrc,max_delays_ns,1
 kinnow_qdrc,period_ns,1
-kinnow_qdrc,power_mw,414.934
-kinnow_qdrc,setup_slack_ns,0.016676
+kinnow_qdrc,power_mw,414.437
+kinnow_qdrc,setup_slack_ns,0.012228
 kinnow_qdrc,slot_busy_margin_pct,2.55
-kinnow_qdrc,synth_cells,40682
-kinnow_qdrc,timed_endpoints,79294
-kinnow_qdrc,wire_length_um,809520
+kinnow_qdrc,synth_cells,40692
+kinnow_qdrc,timed_endpoints,79298
+kinnow_qdrc,wire_length_um,814138
 qdrc_channel,bench_queue_depth,8
 qdrc_channel,bench_slot_busy_min_pct,96.55
 qdrc_channel,bench_workload_end_ns,4438.5
