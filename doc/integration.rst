@@ -181,21 +181,20 @@ top 2% from its M7 pins to every partition pin and SRAM.
      - ``channel-resized``
    * - ``kinnow_qdrc``
      - 2%
-     - 0.999% (estimate)
-     - 0.979% (estimate)
-     - ``core-reset``
+     - 1.10% (estimate)
+     - 0.967% (estimate)
+     - ``reset-lead``
    * - Both levels
      - 3%
-     - 1.35% (estimate)
-     - 1.29% (estimate)
-     - ``core-reset``
+     - 1.45% (estimate)
+     - 1.28% (estimate)
+     - ``reset-lead``
 
 The figures count from the block's M7 pins held at the supply. The drop of your
-own grid down to those pins is not in them. The worst ``VDD`` node lies at the
-west end of the SRAM band, at an SRAM clock buffer (6.99 mV). The drop analysis
-counts each SRAM at about 7.5 mW, more than the 2 mW that the specification
-counts, and its SRAM power rests on the typical view (run
-``core-reset``). The
+own grid down to those pins is not in them. The worst ``VDD`` node lies by the
+SRAM band at x = 529 um, at a hold buffer (7.67 mV). The drop analysis counts
+each SRAM at about 7.5 mW, more than the 2 mW that the specification counts,
+and its SRAM power rests on the typical view (run ``reset-lead``). The
 first grid of the top dropped 4.25% and 4.35% at the band (run
 ``top-routed``), and the grid as built replaced it.
 
@@ -280,18 +279,18 @@ port budget.
      - Run
    * - Mean arrival of the top's ``ck_core`` registers after the pin,
        flow's estimate after the clock tree
-     - 483.8
-     - 312.1
-     - ``core-reset``
+     - 482.7
+     - 312.9
+     - ``reset-lead``
    * - Latest flop or SRAM of both levels after routing (limit 600)
-     - 509.6
-     - 321.6
-     - ``core-reset``
+     - 509.4
+     - 317.1
+     - ``reset-lead``
    * - Skew outside the scheduled groups after routing, ``aclk`` registers
        included (limit 100)
-     - 58.8
-     - 35.0
-     - ``core-reset``
+     - 56.8
+     - 49.3
+     - ``reset-lead``
    * - Mean arrival inside the partition, from its own pin
      - 181.6
      - 109.0
@@ -322,13 +321,14 @@ they exchange data with.
      - Run
    * - Mean arrival of the ``aclk`` registers against the top's ``ck_core``
        registers, after routing
-     - +30.0
-     - -1.9
-     - ``core-reset``
+     - +22.9
+     - -6.7
+     - ``reset-lead``
 
 The ``aclk`` balance is not a scheduled offset. The project's clock check
 holds the ``aclk`` registers, with every ``ck_core`` register outside the
-groups, to the skew target of 100 ps (71.5 ps at SS, 40.5 ps at FF).
+groups, to the skew target of 100 ps (56.8 ps at SS, 49.3 ps at FF, run
+``reset-lead``).
 The constraints allow no offset between the two clocks at their pins. An offset
 that your tree leaves there comes out of the margin of the paths between
 ``aclk`` and ``ck_core``, which has not been measured on its own.
@@ -351,7 +351,7 @@ write side of the capture FIFO and two scan chains. Its crossings into
    * - Insertion from the top's pin to the partition's registers at SS
        (limit 350)
      - at most 111.1 ps
-     - ``core-reset``
+     - ``reset-lead``
    * - Skew inside the partition at SS (limit 80)
      - 3.9 ps
      - ``channel-resized``
@@ -368,9 +368,9 @@ still lie close to the ports:
   at FF, planned +40 and +20, run ``channel-resized``). They drive the
   partition's staging read request to the top, which is inside the block.
   The PHY outputs leave registers without offset.
-* The top clocks its 32 SRAMs early by plan (-62.7 ps at SS and -38.3 ps at
+* The top clocks its 32 SRAMs early by plan (-53.7 ps at SS and -31.3 ps at
   FF, planned -65 and -40, measured on the databases of run
-  ``core-reset``). The SRAMs are macros, not registers, so this is no
+  ``reset-lead``). The SRAMs are macros, not registers, so this is no
   port register offset. No pin reaches an SRAM: client write data
   (``clP_req_wdata``) goes into a register at the port, enabled by the
   accepted write, and the staging SRAM is written from it one cycle later,
@@ -570,14 +570,14 @@ chain 255 shifts on ``aclk``.
    * - ``kinnow_qdrc``
      - 256
      - 471
-     - 102,281
+     - 102,282
      - 567
-     - ``core-reset``
+     - ``reset-lead``
 
 The shift cycles are those of the project's shift simulation, which passes
-through every chain of both levels (run ``core-reset``). Shift setup at
-SS is +232.6 ps at the top (estimate) and +692.5 ps in the partition (run
-``core-reset``). No test patterns have been generated.
+through every chain of both levels (run ``reset-lead``). Shift setup at
+SS is +281.8 ps at the top (estimate) and +692.5 ps in the partition (run
+``reset-lead``). No test patterns have been generated.
 
 
 PHY contract
@@ -748,7 +748,7 @@ Two checks are made on the collected views:
    * - Partition Liberty against flat timing, worst slack through each of
        6,176 partition pins in ``func``, setup
      - SS
-     - view less flat -5.9 to +1.3 ps, mean 1.43 ps
+     - view less flat -5.9 to +1.3 ps, mean 1.42 ps
      - pass (10 ps)
    * - The same, hold
      - SS
@@ -756,7 +756,7 @@ Two checks are made on the collected views:
      - pass (10 ps)
    * - The same, setup
      - TT
-     - -2.7 to +1.0 ps, mean 1.09 ps
+     - -3.2 to +1.0 ps, mean 1.11 ps
      - pass (10 ps)
    * - The same, hold
      - TT
@@ -764,7 +764,7 @@ Two checks are made on the collected views:
      - pass (10 ps)
    * - The same, setup
      - FF
-     - -2.4 to +0.8 ps, mean 0.87 ps
+     - -2.7 to +0.8 ps, mean 0.87 ps
      - pass (10 ps)
    * - The same, hold
      - FF
@@ -773,12 +773,12 @@ Two checks are made on the collected views:
    * - The same in ``shift``, 6,624 pins (the scan pins included), setup
        and hold
      - SS, TT, FF
-     - at most 2.9 ps apart, mean 0.67 to 1.43 ps
+     - at most 3.2 ps apart, mean 0.67 to 1.42 ps
      - pass (10 ps)
 
 The tolerance of 10 ps is the constraints' hold uncertainty. The figures come
-from run ``core-reset``: the views that ``make handoff`` collected from the
-databases that the run signed off (commit ``0261831``). The
+from run ``reset-lead``: the views that ``make handoff`` collected from the
+databases that the run signed off (commit ``9dac733``). The
 check was seen to fail with the SS view given as the TT one (up to 166 ps
 apart, run ``handoff-modes``). The eight
 ``phy_pe_n`` pins are reported and not judged. Their paths are bounded by a
@@ -791,17 +791,17 @@ hand-off SDC of the top, of the mode compared.
 What was run
 ============
 
-The block that these notes describe is commit ``0261831``, release 1.0
-(commit ``e4ea1a7``) with the core reset repair. Run ``core-reset`` ran
-``make signoff`` in a clean clone at ``0261831``: both levels from synthesis
-(the partition's stages reused from a trial in the same build, their inputs
-unchanged), flat timing, the sign-off command on each level with
-``--record``, the project's own checks, then ``make handoff``. Both levels
-gave SIGNOFF PASS, the partition with 27 checks and the top with 29; the seven
-own checks and the 20 hand-off checks passed. Run ``reset-bench`` ran the
-sign-off command's function checks again at ``320d088``, whose testbench adds
-the core reset and staging checks, on the netlists of run ``core-reset``.
-The head has not been through a release run.
+The block that these notes describe is commit ``9dac733``, release 1.0
+(commit ``e4ea1a7``) with the core reset repairs: client ready and response
+valid gated at the pins, and the stretched core reset two cycles behind the
+synchronized one, so that the AXI4-Lite readies close first. Run
+``reset-lead`` ran ``make signoff`` in a clean clone at ``9dac733``, on the
+build of a trial that had synthesized and laid out the top again from the
+same inputs (no layout stage ran again): flat timing, the sign-off command on each
+level with ``--record``, the project's own checks, then ``make handoff``. Both
+levels gave SIGNOFF PASS, the partition with 27 checks and the top with 29;
+the seven own checks and the 20 hand-off checks passed. The head has not been
+through a release run.
 
 .. list-table::
    :header-rows: 1
@@ -811,42 +811,42 @@ The head has not been through a release run.
      - ``qdrc_channel``
      - ``kinnow_qdrc``
    * - Whole sign-off run
-     - SIGNOFF PASS, 27 checks (``core-reset``)
-     - SIGNOFF PASS, 29 checks (``core-reset``)
+     - SIGNOFF PASS, 27 checks (``reset-lead``)
+     - SIGNOFF PASS, 29 checks (``reset-lead``)
    * - Setup at SS, ``func`` and ``shift``
-     - +56.0 ps, +692.5 ps (``core-reset``)
-     - +16.7 ps, +232.6 ps, estimate (``core-reset``)
+     - +56.0 ps, +692.5 ps (``reset-lead``)
+     - +12.2 ps, +281.8 ps, estimate (``reset-lead``)
    * - Hold at FF, TT and SS
-     - +8.6 ps, +18.6 ps, +34.4 ps (``core-reset``)
-     - +7.1 ps, +13.5 ps, +24.2 ps, estimate (``core-reset``)
+     - +8.6 ps, +18.6 ps, +34.4 ps (``reset-lead``)
+     - +5.9 ps, +16.3 ps, +24.0 ps, estimate (``reset-lead``)
    * - Flat timing across both levels, both modes, SS and FF
      - Timed within the top
-     - No miss. Setup +16.5 ps at SS, hold +8.1 ps at FF. Across a
-       partition's edge +128.9 ps setup at SS and +14.5 ps hold at FF,
-       estimate (``core-reset``)
+     - No miss. Setup +24.7 ps at SS, hold +2.9 ps at FF. Across a
+       partition's edge +233.8 ps setup at SS and +21.5 ps hold at FF,
+       estimate (``reset-lead``)
    * - Testbench, RTL and gate level
      - Pass, 17 of 17 bench items and 24 of 24 gate-level items
-       (``core-reset``)
+       (``reset-lead``)
      - Pass, 32 of 32 bench items and 24 of 24 gate-level items
-       (``reset-bench``)
+       (``reset-lead``)
    * - Coverage of lines and branches, mutants caught
-     - 99.3%, 99.4%; 100%, 100% (``core-reset``)
-     - 99.5%, 98.1%; 96.7%, 95% (``reset-bench``)
+     - 99.3%, 99.4%; 100%, 100% (``reset-lead``)
+     - 99.5%, 98.1%; 96.7%, 100% (``reset-lead``)
    * - DRC, LVS
-     - Pass, pass (``core-reset``)
-     - Pass, pass (``core-reset``)
+     - Pass, pass (``reset-lead``)
+     - Pass, pass (``reset-lead``)
    * - Hold buffers (limit 8% and 10%), SLVT (limit 28%)
-     - 2.08%, 0.7% (``core-reset``)
-     - 7.26%, 2.2% (``core-reset``)
+     - 2.08%, 0.7% (``reset-lead``)
+     - 7.25%, 3.1% (``reset-lead``)
    * - Busy command slots, lowest of 16 ports (floor 94% at depth 8)
-     - 96.55% (``core-reset``)
-     - 96.55% (``reset-bench``)
+     - 96.55% (``reset-lead``)
+     - 96.55% (``reset-lead``)
    * - Own checks (scan shift, known outputs, floorplan, clock, cell and IR
        targets)
-     - 7 of 7 pass for both levels (``core-reset``)
-     - 7 of 7 pass for both levels (``core-reset``)
+     - 7 of 7 pass for both levels (``reset-lead``)
+     - 7 of 7 pass for both levels (``reset-lead``)
    * - Hand-off view checks
-     - 20 of 20 pass, SS, TT and FF in both modes (``core-reset``)
+     - 20 of 20 pass, SS, TT and FF in both modes (``reset-lead``)
      - The same checks
 
 Run ``release`` made release 1.0 with the release bars before the repair,
@@ -856,7 +856,7 @@ Not run:
 
 * the sign-off's DRC deck on the whole die: it ran on 36 of the partition's
   135 windows and 365 of the top's 1,824, and does not judge the markers of
-  11 and 13 rules that stock blocks break too (run ``core-reset``)
+  11 and 14 rules that stock blocks break too (run ``reset-lead``)
 * timing with SRAM views at SS or FF, which the kit does not ship
 * flat timing at TT by the project's own script (the sign-off times TT)
 * test pattern generation, beyond the shift simulation through every chain
@@ -874,20 +874,21 @@ Known weaknesses
      - Figure
      - Run
    * - The top's setup at SS is thin. The worst path runs from
-       ``cl4_rsp_ready`` into the port's reorder read pointer, and 104 ps of
-       it are hold cells on the client input.
-     - +16.7 ps at sign-off, +16.5 ps in flat timing
-     - ``core-reset``
+       ``cl12_rsp_ready`` into the port's registered response valid, and
+       about 200 ps of it are hold cells that pad the client input for the
+       ECO's 8 ps of extra hold.
+     - +12.2 ps at sign-off, +24.7 ps in flat timing
+     - ``reset-lead``
    * - The top's hold at FF rests on the ECO's margins.
-     - +7.1 ps at sign-off (read data into partition 2); +8.1 ps in flat
-       timing (between two AXI4-Lite registers), estimate
-     - ``core-reset``
-   * - The flow balances ``aclk`` against its 86 crossing registers on the
-       clock tree's estimate (-2.3 ps at SS). After routing the ``aclk``
-       registers lie 30.0 ps after the top's mean at SS, inside the skew
+     - +5.9 ps at sign-off (AXI4-Lite write data into its register); +2.9 ps
+       in flat timing (``cl12_rsp_ready`` into its response tag), estimate
+     - ``reset-lead``
+   * - The flow balances ``aclk`` against its 87 crossing registers on the
+       clock tree's estimate (+1.2 ps at SS). After routing the ``aclk``
+       registers lie 22.9 ps after the top's mean at SS, inside the skew
        target but not where the flow put them.
-     - +30.0 ps at SS, -1.9 ps at FF; joint skew 58.8 and 35.0 ps
-     - ``core-reset``
+     - +22.9 ps at SS, -6.7 ps at FF; joint skew 56.8 and 49.3 ps
+     - ``reset-lead``
    * - No test drives a channel fatal by ``RETURN_TIMEOUT``. The failed-clear
        and repeated-replay routes are tested.
      - none
@@ -899,11 +900,12 @@ Known weaknesses
    * - The top's own logic is 2.4 times its first estimate of 17,000 cells,
        and the partition 30,037 cells against 26,000. The specification's
        size section now plans 41,000 and 30,000.
-     - 40,682 cells synthesized
-     - ``core-reset``
-   * - Two mutants of the top survive the testbench. One was proved to change
-       no output at the ports. The other stays hidden only while every read
-       returns within the PHY contract's 14 cycles, so a PHY that answers
-       later would expose it.
-     - 29 of 30 caught, 19 of 20 control mutants
-     - ``top-routed``, ``reset-bench``
+     - 40,692 cells synthesized
+     - ``reset-lead``
+   * - One mutant of the top survives the testbench. It stays hidden only
+       while every read returns within the PHY contract's 14 cycles, so a PHY
+       that answers later would expose it. The other known survivor, proved
+       to change no output at the ports, was set aside by the sign-off's rule
+       in this draw.
+     - 29 of 30 caught, 20 of 20 control mutants
+     - ``top-routed``, ``reset-lead``

@@ -243,7 +243,7 @@ at SS and FF. It fails when a scheduled offset lies more than 20 ps from its
 plan or above 150 ps, or when the skew of every ``ck_core`` register outside
 the groups of both levels, the ``aclk`` registers included, exceeds 100 ps.
 The table is its output (``build/checks/clocks/skew_schedule.rst``) on the
-databases that run ``core-reset`` judged and built (commit ``0261831``). The
+databases that run ``reset-lead`` judged and built (commit ``9dac733``). The
 partition's issue group is measured within
 the partition, from its clock pin; the top's figures count from the top's
 ``ck_core`` pin.
@@ -258,24 +258,24 @@ the partition, from its clock pin; the top's figures count from the top's
      - ``ck_core`` skew outside groups, ``aclk`` included (ps)
      - Partition balances (ps)
    * - SS
-     - 509.6
-     - 58.8
-     - +5.3 to +23.8
+     - 509.4
+     - 56.8
+     - +2.2 to +24.7
    * - FF
-     - 321.6
-     - 35.0
-     - -0.4 to +12.2
+     - 317.1
+     - 49.3
+     - -2.6 to +6.2
 
-After the clock tree (stage ``9_skew``) the flow estimated the partitions'
-balances at -6.2 to +8.9 ps at SS, and the ``aclk`` registers at -2.3 ps at SS
-and -30.1 ps at FF against their 86 crossing registers. After routing the
-clock check measures the partitions' balances at +5.3 to +23.8 ps at SS and
-the ``aclk`` registers at +30.0 ps at SS and -1.9 ps at FF against the top's
-registers, because the flow's estimate of the top's clock wires differs from
-their extraction and the crossing registers are not the top's mean. The routed
-figures are the ones that count, and they keep the joint skew within the
-target (58.8 ps at SS, 35.0 ps at FF). On the layout of run ``release`` the
-same figures were +6.3 to +26.4 ps, and +46.7 and +0.2 ps.
+After the clock tree (stage ``9_skew``) the flow estimated the ``aclk``
+registers at +1.2 ps at SS and -22.8 ps at FF against their 87 crossing
+registers. After routing the clock check measures the partitions' balances at
++2.2 to +24.7 ps at SS and the ``aclk`` registers at +22.9 ps at SS and
+-6.7 ps at FF against the top's registers, because the flow's estimate of the
+top's clock wires differs from their extraction and the crossing registers are
+not the top's mean. The routed figures are the ones that count, and they keep
+the joint skew within the target (56.8 ps at SS, 49.3 ps at FF). On the layout
+of run ``core-reset`` the same figures were +5.3 to +23.8 ps, and +30.0 and
+-1.9 ps.
 
 
 Sign-off

@@ -12,7 +12,7 @@ SRAMs, an error log for each channel and the AXI4-Lite registers.
 
 <img src="doc/images/kinnow_qdrc_routed_small.png" alt="Top level after routing" width="800">
 
-The routed top at commit `0261831` (run `core-reset`): the eight partitions
+The routed top at commit `9dac733` (run `reset-lead`): the eight partitions
 along the south edge, the SRAM band with each client port's logic between its
 staging and reorder SRAM, and the client strip on the north edge (supply
 straps and the chip's M7 tracks left out), drawn by `make routed-picture-top`
@@ -26,58 +26,59 @@ named in `tools/README.rst`.
 
 ## Status
 
-**Release 1.0 is commit `e4ea1a7`.** The head adds a core reset repair: client
-ready and response valid are now 0 at every `ck_core` edge more than two
-cycles after `core_rst_n` falls (commits `b1b5001` and `0261831`). Run
-`core-reset` signed the repaired design off at both levels with `make
-signoff`, and every check of the project's own passes. No release run has
-been made of it, so it is not a release.
+**Release 1.0 is commit `e4ea1a7`.** The head adds two core reset repairs.
+Client ready and response valid are 0 at every `ck_core` edge more than two
+cycles after `core_rst_n` falls (commits `b1b5001` and `0261831`). The
+stretched core reset now starts two cycles after the synchronized one, so the
+AXI4-Lite readies, last high at E3 or E4, close before any register behind
+them is in reset (commit `6c1ee70`). Run `reset-lead` signed the design at
+`9dac733` off at both levels with `make signoff`, and every check of the
+project's own passes. No release run has been made of it, so it is not a
+release.
 
-Run `core-reset`: `make signoff` in a clean clone at `0261831` synthesized
-and laid out the top again (the partition's inputs were unchanged, so its
-stages came from the stopped trial at `b1b5001` in the same build), ran flat
-timing, the sign-off command with `--record` on each level and the project's
-own checks, and then `make handoff`. The sign-off command gave SIGNOFF PASS
-for `qdrc_channel` (27 checks) and for `kinnow_qdrc` (29 checks); the record
-check does not compare in a recording run. The own checks passed, 7 of 7, and
-the hand-off's checks 20 of 20 (`runs/2026-12-22-core-reset.rst`). The
-testbench rows come from run `reset-bench`, which ran the sign-off command's
-function checks at `320d088` on the netlists of run `core-reset` (the RTL is
-the same, and the testbench adds the core reset and staging checks). Every
-other figure below comes from run `core-reset`.
+Run `reset-lead`: `make signoff` in a clean clone at `9dac733`, on the build
+of the trial `lead-trial`, which had synthesized and laid out the top again
+from the same inputs (every layout stage's inputs matched, so none ran
+again), ran flat timing, the sign-off command with `--record` on each
+level and the project's own checks, and then `make handoff`. The sign-off
+command gave SIGNOFF PASS for `qdrc_channel` (27 checks) and for
+`kinnow_qdrc` (29 checks); the record check does not compare in a recording
+run. The own checks passed, 7 of 7, and the hand-off's checks 20 of 20
+(`runs/2026-12-23-reset-lead.rst`). Every figure below comes from run
+`reset-lead`.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Whole sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `core-reset` (`0261831`) |
-| Whole sign-off run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `core-reset` (`0261831`) |
-| Own checks | all pass | 7 of 7 pass | `core-reset` (`0261831`) |
-| Client ports after `core_rst_n` falls | ready and response valid 0 at every edge more than two cycles later | 0 from E3 in ten pulses at 10% to 90% of a cycle (`reset_fall`) | `reset-bench` (`320d088`) |
-| AXI4-Lite readies after `core_rst_n` falls | 0 at every edge more than two cycles later | 0 at every `aclk` edge four or more cycles later; high at E3 or E4 (not met, see Open) | `reset-bench` (`320d088`) |
-| Outline | partition 11,400 to 11,630 um2, top 177,700 to 181,300 um2, about 3:1 | 81.540 x 141.210 um (11,514.3 um2); 755.460 x 237.600 um (179,497.3 um2), 3.18:1 | `core-reset` (`0261831`) |
-| Busy command slots per device port, uniform random addresses, half reads | 94% at `QUEUE_DEPTH` 8 (97% from 16 up) | 96.55% lowest of 16 ports (model: 96.69%) | `reset-bench` (`320d088`) |
-| Testbench at both levels | every run passes | 12 of 12 runs; gate level 24 of 24 at each level | `reset-bench` (`320d088`) |
-| Coverage, mutants (partition) | 90% of lines and branches; 85% and 70% caught | 99.3%, 99.4%; 100%, 100% | `core-reset` (`0261831`) |
-| Coverage, mutants (top) | as above | 99.5%, 98.1%; 96.7%, 95% | `reset-bench` (`320d088`) |
-| Partition cells | 26,000 estimated (30,000 in the corrected plan), at most 78,000 synthesized | 30,037 synthesized, 36,540 placed instances with taps | `core-reset` (`0261831`) |
-| Top cells (own logic) | 17,000 estimated (41,000 in the corrected plan), at most 51,000 synthesized | 40,682 synthesized, 99,360 placed instances with taps and macros | `core-reset` (`0261831`) |
-| Partition setup at SS 0.63 V 100 C, 5% OCV, routed | no violation in either mode | +56.0 ps func, +692.5 ps shift | `core-reset` (`0261831`) |
-| Partition hold at SS and FF, routed | no violation in either mode | +8.6 ps | `core-reset` (`0261831`) |
-| Top setup at SS, routed | no violation in either mode | +16.7 ps func, +232.6 ps shift (sign-off); +23.2 ps in the flow | `core-reset` (`0261831`) |
-| Top hold at SS and FF, routed | no violation in either mode | +7.1 ps at FF, +13.5 ps at TT, +24.2 ps at SS (sign-off); +7.3 ps in the flow | `core-reset` (`0261831`) |
-| Flat timing across both levels, both modes | no violation | setup +16.5 ps at SS, hold +8.1 ps at FF; +14.5 ps hold across a partition's edge | `core-reset` (`0261831`) |
-| Partition utilization | 58% | 58.0% placed | `core-reset` (`0261831`) |
-| Channels between partitions | at most 12 um | 11.772 um | `core-reset` (`0261831`) |
-| M7 tracks left to the chip | a third | 33.58% | `core-reset` (`0261831`) |
-| ck_core insertion across both levels, skew outside groups (`aclk` included) | at most 600 ps, 100 ps | 509.6 ps, 58.8 ps at SS; 321.6 ps, 35.0 ps at FF | `core-reset` (`0261831`) |
-| rclk insertion and skew | 350 ps, 80 ps | at most 111.1 ps at SS; 2.7 ps across the partition's capture registers | `core-reset` (`0261831`) |
-| Scheduled offsets, measured after routing | within 20 ps of plan, at most 150 ps | issue +39.9 ps at SS and +21.9 ps at FF (plan +40, +20); SRAMs -62.7 and -38.3 ps (plan -65, -40) | `core-reset` (`0261831`) |
-| Hold buffers | under 8% (partition), 10% (top) | 2.08%, 7.26% of cell area | `core-reset` (`0261831`) |
-| SLVT share | at most 28% | 0.7% partition, 2.2% top | `core-reset` (`0261831`) |
-| Static IR drop (each SRAM at about 7.5 mW, its model's own power plus the configured 2 mW; the specification counts 2 mW) | 1% partition, 2% top, 3% a rail | 0.35% partition; top 1.00% (VDD) and 0.98% (VSS); 1.35% and 1.29% a rail | `core-reset` (`0261831`) |
-| Power at the sign-off's workload | none set | 17.7 mW partition, 414.9 mW (partitions included) top | `core-reset` (`0261831`) |
-| DRC, LVS | no error beyond a stock block's | partition pass, pass; top pass, pass | `core-reset` (`0261831`) |
-| Scan chains | at most 600 flops, one clock each | longest 405 (partition), 471 (top); the shift simulation passes through all 28 and 256 | `core-reset` (`0261831`) |
-| Hand-off views | ports as the netlist; partition view within 10 ps of flat timing | 20 of 20 checks pass; at most 5.9 ps (setup at SS) and 2.9 ps elsewhere, SS, TT and FF in both modes | `core-reset` (`0261831`) |
+| Whole sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `reset-lead` (`9dac733`) |
+| Whole sign-off run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `reset-lead` (`9dac733`) |
+| Own checks | all pass | 7 of 7 pass | `reset-lead` (`9dac733`) |
+| Client ports after `core_rst_n` falls | ready and response valid 0 at every edge more than two cycles later | 0 from E3 in ten pulses at 10% to 90% of a cycle (`reset_fall`) | `reset-lead` (`9dac733`) |
+| AXI4-Lite readies after `core_rst_n` falls | no ready high at an `aclk` edge at which the logic behind it is in reset | last high at E3 or E4 (5 edges in ten pulses); PHY outputs stopped from E7, so the logic is in reset from E5 at the earliest (`reset_fall`) | `reset-lead` (`9dac733`) |
+| Outline | partition 11,400 to 11,630 um2, top 177,700 to 181,300 um2, about 3:1 | 81.540 x 141.210 um (11,514.3 um2); 755.460 x 237.600 um (179,497.3 um2), 3.18:1 | `reset-lead` (`9dac733`) |
+| Busy command slots per device port, uniform random addresses, half reads | 94% at `QUEUE_DEPTH` 8 (97% from 16 up) | 96.55% lowest of 16 ports (model: 96.69%) | `reset-lead` (`9dac733`) |
+| Testbench at both levels | every run passes | 12 of 12 runs; gate level 24 of 24 at each level | `reset-lead` (`9dac733`) |
+| Coverage, mutants (partition) | 90% of lines and branches; 85% and 70% caught | 99.3%, 99.4%; 100%, 100% | `reset-lead` (`9dac733`) |
+| Coverage, mutants (top) | as above | 99.5%, 98.1%; 96.7%, 100% | `reset-lead` (`9dac733`) |
+| Partition cells | 26,000 estimated (30,000 in the corrected plan), at most 78,000 synthesized | 30,037 synthesized, 36,540 placed instances with taps | `reset-lead` (`9dac733`) |
+| Top cells (own logic) | 17,000 estimated (41,000 in the corrected plan), at most 51,000 synthesized | 40,692 synthesized, 101,231 placed instances with taps and macros | `reset-lead` (`9dac733`) |
+| Partition setup at SS 0.63 V 100 C, 5% OCV, routed | no violation in either mode | +56.0 ps func, +692.5 ps shift | `reset-lead` (`9dac733`) |
+| Partition hold at SS and FF, routed | no violation in either mode | +8.6 ps | `reset-lead` (`9dac733`) |
+| Top setup at SS, routed | no violation in either mode | +12.2 ps func, +281.8 ps shift (sign-off); +21.5 ps in the flow | `reset-lead` (`9dac733`) |
+| Top hold at SS and FF, routed | no violation in either mode | +5.9 ps at FF, +16.3 ps at TT, +24.0 ps at SS (sign-off); +5.8 ps in the flow | `reset-lead` (`9dac733`) |
+| Flat timing across both levels, both modes | no violation | setup +24.7 ps at SS, hold +2.9 ps at FF; +21.5 ps hold across a partition's edge | `reset-lead` (`9dac733`) |
+| Partition utilization | 58% | 58.0% placed | `reset-lead` (`9dac733`) |
+| Channels between partitions | at most 12 um | 11.772 um | `reset-lead` (`9dac733`) |
+| M7 tracks left to the chip | a third | 33.58% | `reset-lead` (`9dac733`) |
+| ck_core insertion across both levels, skew outside groups (`aclk` included) | at most 600 ps, 100 ps | 509.4 ps, 56.8 ps at SS; 317.1 ps, 49.3 ps at FF | `reset-lead` (`9dac733`) |
+| rclk insertion and skew | 350 ps, 80 ps | at most 111.1 ps at SS; 2.7 ps across the partition's capture registers | `reset-lead` (`9dac733`) |
+| Scheduled offsets, measured after routing | within 20 ps of plan, at most 150 ps | issue +39.9 ps at SS and +21.9 ps at FF (plan +40, +20); SRAMs -53.7 and -31.3 ps (plan -65, -40) | `reset-lead` (`9dac733`) |
+| Hold buffers | under 8% (partition), 10% (top) | 2.08%, 7.25% of cell area | `reset-lead` (`9dac733`) |
+| SLVT share | at most 28% | 0.7% partition, 3.1% top | `reset-lead` (`9dac733`) |
+| Static IR drop (each SRAM at about 7.5 mW, its model's own power plus the configured 2 mW; the specification counts 2 mW) | 1% partition, 2% top, 3% a rail | 0.35% partition; top 1.10% (VDD) and 0.97% (VSS); 1.45% and 1.28% a rail | `reset-lead` (`9dac733`) |
+| Power at the sign-off's workload | none set | 17.7 mW partition, 414.4 mW (partitions included) top | `reset-lead` (`9dac733`) |
+| DRC, LVS | no error beyond a stock block's | partition pass, pass; top pass, pass | `reset-lead` (`9dac733`) |
+| Scan chains | at most 600 flops, one clock each | longest 405 (partition), 471 (top); the shift simulation passes through all 28 and 256 | `reset-lead` (`9dac733`) |
+| Hand-off views | ports as the netlist; partition view within 10 ps of flat timing | 20 of 20 checks pass; at most 5.9 ps (setup at SS) and 3.2 ps elsewhere, SS, TT and FF in both modes | `reset-lead` (`9dac733`) |
 
 Run `release` (commit `e4ea1a7`) made release 1.0 with the release bars
 before the core reset repair: SIGNOFF PASS at both levels, with +41.7 ps of
@@ -86,12 +87,21 @@ setup and +6.4 ps of hold at the top (`runs/2026-12-21-release.rst`).
 ## What is closed and what is open
 
 Closed:
-- the core reset repair (commits `b1b5001` and `0261831`, run `core-reset`):
-  client ready and response valid are gated at the pins by the synchronized
-  and the stretched core reset, so they are 0 at every `ck_core` edge more
-  than two cycles after `core_rst_n` falls, for any pulse width; the whole
-  sign-off of both levels with every own check passing, and the hand-off
-  rebuilt from its databases;
+- the AXI4-Lite readies after `core_rst_n` falls (commit `6c1ee70`, run
+  `reset-lead`): the stretched core reset starts two cycles after the
+  synchronized one, so every ready, last sampled high at E3 or E4, closes
+  before the logic behind it is in reset; the testbench's `reset_fall` judges
+  the readies against the edge at which the PHY outputs show the reset and
+  fails on the design before the repair (commit `b26e9cd`); the whole sign-off
+  of both levels with every own check passing, and the hand-off rebuilt from
+  its databases (`runs/2026-12-23-reset-lead.rst`);
+- the documents' figures for the replay's waits, which count from the later
+  of the stop and the last access, and for when a clear has failed, at the
+  60th edge after it leaves the PHY port (commit `6f7c5e5`);
+- the client ports' core reset repair (commits `b1b5001` and `0261831`, run `core-reset`):
+  client ready and response valid are gated at the pins by the early and the
+  stretched core reset, so they are 0 at every `ck_core` edge more than two
+  cycles after `core_rst_n` falls, for any pulse width;
 - the testbench's checks of the ports while `core_rst_n` falls (`reset_fall`,
   commit `0c7599e`), which fail on the design before the repair, and of a
   staging pool run empty on every port (commit `320d088`), which catches a
@@ -125,37 +135,28 @@ Closed:
 - the hand-off (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist,
   SPEF and SDC by mode of both levels with a manifest, and its view checks,
   at every corner in both modes, built from the signed-off databases of run
-  `core-reset` (its manifest names `0261831` with `runs/signoff.csv` changed
+  `reset-lead` (its manifest names `9dac733` with `runs/signoff.csv` changed
   by that run's record);
 - the closure findings on the top's margins, the hold cells, `aclk`, the
   sizes and the SRAM power, each answered in `runs/2026-12-21-closure.rst`.
 
 Open:
-- the AXI4-Lite readies after `core_rst_n` falls: they are `aclk` registers
-  fed from the synchronized reset, and are still sampled high at E3 or E4,
-  up to 4.0 cycles after the fall, so an address taken there is accepted
-  while the registers behind it are already in reset. The requirement that
-  no port accepts a transfer while the logic behind it is in reset is not met
-  in that window. A ready gated at the pin like client ready would be
-  launched at a `ck_core` edge between two `aclk` edges and have 60 ps after
-  the 940 ps AXI4-Lite budget, and the only earlier signal is the
-  synchronizer's first flop. The testbench counts these edges (5 in
-  `reset_fall`) and fails on any later one;
 - the head is signed off with `make signoff`, not with a release run (`make
   release`); release 1.0 stays `e4ea1a7`;
 - `signoff/pending` lists nothing. What the checks leave out is listed below
   and in the integration notes' "What was run".
 
 Known weaknesses:
-- the top's setup at SS is thin: +16.7 ps at sign-off, from `cl4_rsp_ready`
-  into the port's reorder read pointer, where 104 ps of the path are hold
-  cells that pad the client input at FF (run `release` had +41.7 ps on the
-  same kind of path);
-- the top's hold at FF is thin and rests on the ECO's margins: +7.1 ps at
-  sign-off (read data into partition 2) and +8.1 ps in flat timing (between
-  two AXI4-Lite registers);
-- after routing the `aclk` registers lie 30.0 ps after the top's mean at SS;
-  the joint skew, 58.8 ps, is within the target;
+- the top's setup at SS is thin: +12.2 ps at sign-off, from `cl12_rsp_ready`
+  into the port's registered response valid, where about 200 ps of the path
+  are hold cells that pad the client input for the ECO's 8 ps of extra hold
+  (run `release` had +41.7 ps on the same kind of path);
+- the top's hold at FF is thin and rests on the ECO's margins: +5.9 ps at
+  sign-off (AXI4-Lite write data into its register) and +2.9 ps in flat
+  timing (`cl12_rsp_ready` into its response tag), which missed by 0.1 ps
+  before the ECO's input margin went from 5 to 8 ps;
+- after routing the `aclk` registers lie 22.9 ps after the top's mean at SS;
+  the joint skew, 56.8 ps, is within the target;
 - no test drives a channel fatal by `RETURN_TIMEOUT`; only the failed-clear
   and repeated-replay routes are tested;
 - the simulator misses a `ck_core` edge in one process when another resumes
@@ -163,15 +164,19 @@ Known weaknesses:
   its checks from the fall itself to avoid it;
 - the workload figure (96.55%) rests on 4,000 measured cycles; the model gives
   96.69% over 150,000;
-- two surviving mutants of the top's draw are not visible at its ports, one
-  proved so and one under the PHY contract's read latency
-  (`runs/2026-12-20-top-routed.rst`);
+- one mutant of the top's draw survives, not visible at its ports under the
+  PHY contract's read latency (`runs/2026-12-20-top-routed.rst`); the other
+  known survivor, proved invisible, was set aside by the sign-off's rule in
+  run `reset-lead`;
+- `reset_fall`'s errors for PHY outputs stopping later than E7, or not at
+  all, did not fire in any run, and no faulty design was built to make them
+  fire;
 - every figure through an SRAM rests on the kit's typical SRAM view with a
   10% derate, so it is an estimate;
 - the sign-off's DRC runs the kit's deck on a sample of each die's windows
   (36 of 135 in the partition, 365 of 1,824 at the top), and does not judge
-  the markers of 11 and 13 rules that stock blocks break too (run
-  `core-reset`).
+  the markers of 11 and 14 rules that stock blocks break too (run
+  `reset-lead`).
 
 ## Building
 
