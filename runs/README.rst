@@ -445,3 +445,7 @@ Testbench runs
      - 9dac733
      - ``.ci/run`` in a clean clone with an empty HOME
      - 10 of 10 steps pass in 25 minutes
+   * - ci-trial
+     - 0930444
+     - ``.ci/run`` in a clean clone with an empty HOME
+     - 10 of 10 steps pass in 24 minutes
